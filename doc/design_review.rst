@@ -1,0 +1,227 @@
+bonham-llr design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. Each
+finding below has its failing case, its severity, the fix now in ``plan.rst``
+or ``interface.rst`` (or the reason for none), and the test or run that covers
+it. Bench runs are named by their plusargs. No test or run in these tables has
+been run yet, and each status will be updated when it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 19 8
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-1
+     - A source 0.1% fast filled the 2,048-word ring during a line. The writer
+       resumed only at the next detected sync, so the next line lost its
+       pre-edge samples and its descriptor. With the FIFO empty the release
+       pointer then stopped until reset.
+     - high
+     - A 32-sample delay line ahead of the writer, a per-word chase against the
+       release count, the dropped line's slot reused at once and writing resumed
+       at the next accepted edge. Each overrun costs one line.
+     - ``+test=overrun`` (source 1% fast, reader held, several overruns),
+       ``+test=no_sync`` (no sync for over 150 us, then a normal signal)
+     - not yet run
+   * - DR-2
+     - A 922-word line in a 2,048-word ring could start at any word, so nine
+       lines in ten spread over four macros per channel instead of two.
+     - high
+     - Two slots per channel, one line per slot from word 0, guard words
+       written to both slots.
+     - RTL slot assertion in every bench run, exact-output checks of
+       ``+test=pal_workload`` and ``+test=ntsc_workload``
+     - not yet run
+   * - DR-3
+     - The scan leg's enable was synchronized in scan_clk. At shift to capture
+       two slow scan_clk edges still reached the adc and pix flops, and at
+       capture to shift the cfg domain shifted two bits that the others missed.
+     - high
+     - The scan leg's enable is ``scan_en & scan_mode`` without a synchronizer,
+       ``scan_en`` changes only while scan_clk is low, and only the trigger and
+       the "scan leg closed" flag are synchronized.
+     - ``tests/controller``, pulses counted in each domain around every
+       ``scan_en`` edge and trigger, scan_clk running and stopped, eight phase
+       offsets or more
+     - not yet run
+   * - DR-4
+     - After an even number of writes both toggles were 0. An adc reset put
+       the shadow back to PAL with nothing to reload while the register read
+       NTSC. A write during a pix reset was lost, and a status read across one
+       returned the old value.
+     - high
+     - Each handshake is reset as a pair from both sides, the cfg side reloads
+       a domain after its reset, accesses to it wait for the reload, and a
+       write made during the reset is delivered by it.
+     - ``+test=resets``, ``+test=register_port`` (both toggle parities against a
+       reset at each handshake phase, a write and a status read in the first
+       cycle after each reset)
+     - not yet run
+   * - DR-5
+     - With clock pins anywhere and no trunk plan, the farthest clk_adc sinks
+       were 2.85 mm away, and insertion was 3.46 ns at ss before extraction and
+       3.63 ns derated, against 3.5 ns.
+     - high
+     - Clock pins at mid-height with the controllers beside them, scripted
+       ``clkbuf_16`` trunks, horizontal runs on met3 and vertical on met4.
+       Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
+     - trial tree after placement, then the project's clock script after the
+       tree and after routing at both corners
+     - not yet run
+   * - DR-6
+     - The writer divided by its own beat count and the reader counted beats
+       from its own copy, one or two lines later. After a change from NTSC to
+       PAL a line with step 1.611 was read for 1,728 beats, and its last window
+       reached 22 samples past the trailing edge.
+     - medium
+     - The descriptor carries the standard and the mode latched at the line's
+       own edge, and the reader takes them only from there.
+     - ``+test=standard_change``
+     - not yet run
+   * - DR-7
+     - A clk_pix register loaded only at a line start. With no video, a second
+       write to it either hung the port or changed data under a pending load.
+     - medium
+     - A staging register in the target domain acknowledges within a bounded
+       round trip, and the working copy loads at the next line boundary or at
+       once when the domain is idle.
+     - ``+test=register_port``, repeated writes with and without video, value
+       and first line checked
+     - not yet run
+   * - DR-8
+     - The master drops ``cfg_req`` one edge after ``cfg_ack``, so the block
+       sampled the old request again and its acknowledge was taken for the
+       master's next access.
+     - medium
+     - The block ignores ``cfg_req`` at the first edge after ``cfg_ack``, as
+       ``interface.rst`` states.
+     - ``+test=register_port``, back-to-back accesses, a write right after a
+       status read, a read right after a write to one address
+     - not yet run
+   * - DR-9
+     - Logically exclusive clock groups between clk_adc and clk_pix in capture
+       removed the bound from every crossing, and sign-off's ``constrained``
+       check failed.
+     - medium
+     - Capture keeps the func mode's maximum delay and hold exclusion on every
+       crossing, with the written reason that the controllers pulse in separate
+       windows. No clock groups.
+     - ``signoff run --only timing`` in capture, ``constrained`` and
+       ``exceptions`` clean
+     - not yet run
+   * - DR-10
+     - A 70 um read channel has 82 usable met3 tracks against the 126 to 134
+       planned nets, and the middle write channel 58 against about 75.
+     - medium
+     - Each slot's two rows hold a whole line per column with the even/odd
+       word select beside the macros, so a read channel carries one word per
+       column per cycle. One write bus per column, a track budget for every
+       channel and mouth (worst 81%) and soft blockages over the channels.
+     - global-route congestion per channel at the first placement trial, with
+       the map committed
+     - not yet run
+   * - DR-11
+     - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
+       the address pins is met only by a ``clkinv_16`` within 30 um, so 144
+       pins failed and repair stopped at ss.
+     - medium
+     - A register or driver beside each pin group, a run-time Liberty copy
+       without the limit, the SDC's own limit there, the pins listed as macro
+       pins with the reason, ``wmask0`` tied high.
+     - sign-off's electrical check after routing
+     - not yet run
+   * - DR-12
+     - Once skew and clock OCV count, a clk_adc stage at ss has about 8.75 ns
+       before wire, so seven full-adder levels (8.6 ns) left 0.15 ns.
+     - medium
+     - Six full-adder levels budgeted per clk_adc stage.
+     - placed timing at ss with scan flops, clock gates, OCV and uncertainty
+     - not yet run
+   * - DR-13
+     - The throughput figure counted only lines whose successor was queued when
+       they began, which needs a full line of backlog that a two-slot buffer
+       never holds.
+     - medium
+     - Pairs whose second descriptor is queued before the first line's last
+       beat, and a workload that holds the reader for a line to create them.
+     - ``+test=pal_workload`` and ``+test=ntsc_workload`` print the figures, and
+       sign-off's ``goals`` check reads them
+     - not yet run
+   * - DR-14
+     - The limits file allows 70,000 cells, twice the planned 35,000.
+     - low
+     - Not adopted. The value is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by about half. The placed-cell
+       count against 35,000 is tracked, with ``TAPS`` as its parameter.
+     - placed-cell count in each run record
+     - not yet run
+
+Further cases
+-------------
+
+A second reading of the plan found four more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 19 8
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-15
+     - A reset of one domain cleared hand-off flops of the other, running domain
+       asynchronously. ``vid_valid`` could then fall at any phase of clk_pix,
+       and flops released near a clock edge could go metastable.
+     - high
+     - A foreign reset passes a two-flop synchronizer and acts as a synchronous
+       clear. Each domain's own reset still asserts asynchronously.
+     - ``+test=resets`` (each reset alone in mid-traffic, at its minimum length,
+       in each cycle of a transfer), ``tests/reset_x``, sign-off's crossings
+       check
+     - not yet run
+   * - DR-16
+     - A dropped line left a gap in the monotonic word counts. A Gray-coded
+       release count cannot cross such a gap, which is a multi-bit jump, unless
+       it lags a line behind for every overrun.
+     - high
+     - The writer rewinds its local count to the dropped line's start. Counts
+       stay contiguous, and only the release count crosses.
+     - ``+test=overrun``, ``+test=blanking_drop``, ``+test=ratio_sweep``
+     - not yet run
+   * - DR-17
+     - A source 50 ppm fast fills the one-line backlog after about 20,000 lines
+       (1.3 s). The overrun rule then drops whichever line is being written,
+       usually an active one, and the field shifts by a line.
+     - high
+     - When the backlog exceeds half a line at a descriptor push, the next
+       vertical-interval line is dropped on purpose and counted in
+       BLANKING_DROP_COUNT. The overrun rule stays as the fallback.
+     - ``+test=blanking_drop``
+     - not yet run
+   * - DR-18
+     - The scan leg had no interlock with the functional leg. Raising
+       ``scan_mode`` and ``scan_en`` while the functional clock ran could open
+       the scan leg while the functional leg was still open, giving a merged or
+       runt pulse.
+     - medium
+     - The functional leg closes at its own clock edge, the scan leg's enable
+       includes ``~functional_leg_open``, and the test-program rules order
+       ``scan_mode``, ``scan_en`` and a 150 ns wait.
+     - ``tests/controller``
+     - not yet run
+
+The ratio sweep runs the two clocks at non-integer ratios around nominal, as
+in "Lesson 10: asynchronous FIFO verification", section 3, "Stress test: random
+frequency ratios". ``+test=nominal_clocks`` runs all four clocks at their design
+periods, and the read-to-output latency assertion in the RTL is active in every
+bench run.

@@ -1,0 +1,903 @@
+bonham-llr plan
+===============
+
+bonham-llr is the line-locked resampler of the composite-video decoder. It takes
+the two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores
+each line in SRAM, times the line's sync edges and colour burst, and then
+resamples the stored line to exactly 1,728 (PAL) or 1,716 (NTSC) beats. A beat
+is one luma and one chroma sample at the same position. The output feeds the
+comb filter and the chroma demodulator.
+
+The block is one flat level, ``bonham_llr``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its ports, registers and the
+behaviour seen at them are specified in ``interface.rst``. This document
+specifies what happens inside, and the floorplan, clocking and budgets that
+carry it.
+
+Data flow
+---------
+
+- Each AFE channel (``afe_luma``, composite or luma, and ``afe_chroma``) passes
+  a half-band decimator on clk_adc. The decimated rate is 43.2 MS/s, one sample
+  pair every two clk_adc cycles.
+- The sync separator and the horizontal PLL work on decimated luma. They time
+  each leading sync edge to 1/65,536 of a decimated sample, track the line
+  length, replace a missing sync by a predicted edge, find the field from the
+  broad pulses and report lock.
+- The burst tracker measures each line's burst phase against a subcarrier NCO.
+- A delay line of 32 decimated samples per channel feeds the line writer, which
+  packs three samples into a 32-bit word and writes each line into one of two
+  slots of the line buffer.
+- Once a line's trailing edge is known, the writer divides the line length by
+  the beat count and pushes a line descriptor into a four-entry asynchronous
+  FIFO.
+- The reader on clk_pix takes the descriptors in order. A phase accumulator
+  walks the stored line, and a polyphase interpolator that alternates between
+  luma and chroma produces one sample per clk_pix cycle.
+- Configuration lives in clk_cfg registers, which reach the other domains
+  through toggle handshakes.
+
+Sample formats
+--------------
+
+AFE samples are 10-bit unsigned. The composite and luma test signals have their
+sync tip at 64, blanking at 256 and white at 940. Chroma on the S-video input
+is centred on 512. Stored and output samples are 10-bit unsigned.
+
+The decimated sample index ``m`` counts from 0 after the adc reset and is kept
+as a 16-bit counter (``sample_index``). It wraps every 1.52 ms, about 24 lines,
+so all index arithmetic is modulo 65,536 and every difference we use stays
+below 32,768.
+
+Half-band decimator
+-------------------
+
+``x[n]`` is the AFE sample captured at the n-th clk_adc edge after the adc
+domain leaves reset. If ``rst_adc_n`` rises between edges e0 and e1, at least
+1 ns before e1, the reset synchronizer releases at e2 and the decimator's input
+register captures ``x[0]`` at e3. Samples before ``x[0]`` count as zero. The
+coefficients sum to 16,384::
+
+    c[0..18] = 21, 0, -150, 0, 496, 0, -1348, 0, 5077, 8192,
+               5077, 0, -1348, 0, 496, 0, -150, 0, 21
+
+    y[m] = clamp((sum over j = 0..18 of c[j] * x[2m - j] + 8192) >>> 14, 0, 1023)
+
+The shift is arithmetic (floor). The luma and chroma decimators leave reset
+together and run in lock-step, so ``y_luma[m]`` and ``y_chroma[m]`` appear in
+the same cycle. The sum needs a 26-bit signed accumulator (the sum of the
+coefficient magnitudes times 1,023 is 22.9 million). Only inputs near the rails
+reach the clamp, whose extremes before clamping are 1,210 and -187.
+
+The response below was computed from the integer coefficients at 86.4 MS/s.
+The filter has linear phase and a delay of nine input samples (104.2 ns).
+
+==================================  ==============================
+figure                              value
+==================================  ==============================
+DC gain                             exactly 1
+ripple, 0 to 6 MHz                  0.000 to +0.009 dB
+ripple, 0 to 12 MHz                 -0.005 to +0.019 dB
+-0.1 dB / -1 dB / -3 dB points      14.7 / 17.4 / 19.7 MHz
+gain at 21.6 MHz (half band)        -6.02 dB
+stopband, 33.2 to 43.2 MHz          -59.6 dB or lower
+stopband, 31.2 to 43.2 MHz          -53.4 dB or lower
+==================================  ==============================
+
+The band from 37.2 to 43.2 MHz folds onto 0 to 6 MHz after decimation, so video
+content is protected by at least 59.6 dB.
+
+Sync separator
+--------------
+
+The separator compares decimated luma with the threshold ``T`` (working copy of
+SYNC_THRESHOLD, default 160, halfway between sync tip and blanking).
+
+- A candidate starts at sample ``m`` when ``y[m-1] >= T`` and ``y[m] < T`` while
+  no pulse is in progress. Its integer edge is ``e = m - 1`` and its fraction is
+  ``f = floor(((y[m-1] - T) << 16) / (y[m-1] - y[m]))``, which is below 65,536
+  because ``y[m] < T``. A sequential divider computes ``f`` while the pulse is
+  being confirmed.
+- The candidate is confirmed when luma stays below ``T`` for samples ``m`` to
+  ``m + 15``. Confirmation happens at sample index ``e + 16``. A pulse that
+  ends earlier is noise and is discarded.
+- A pulse ends at the first sample at or above ``T``. Its width ``w`` is the
+  number of samples below ``T``. A pulse with ``w >= 400`` (9.3 us) is a broad
+  pulse of the vertical interval. Normal syncs are about 203 samples wide and
+  equalizing pulses about 101.
+
+The separator registers the decimated stream once and passes it on with its
+index (``stream_index``). It reports each confirmed edge as a 16.16 position
+(``candidate_edge``) and, when a broad pulse ends, that pulse's own leading
+edge (``broad_edge``).
+
+Horizontal PLL
+--------------
+
+Positions are 16.16 fixed point in decimated samples, with the integer part
+wrapping at 65,536. The nominal line length ``Lnom`` is 2,764.8 samples for PAL
+(``0x0ACC_CCCD``) and 2,745.6 for NTSC (``0x0AB9_999A``), chosen by the working
+standard bit. The length estimate ``Lest`` (12.16) starts at ``Lnom`` after
+reset and whenever the standard changes. The predicted next edge is
+``P = Eprev + Lest`` with integer part ``p``.
+
+Search and lock
+~~~~~~~~~~~~~~~
+
+While unlocked, the PLL accepts a confirmed edge ``E`` when there is no previous
+edge or ``E - Eprev >= 2048.0`` samples (47.4 us), which rejects the
+half-line equalizing pulses. If the previous edge exists and
+``|(E - Eprev) - Lest| <= 8.0``, the hit count goes up by one, otherwise it
+restarts at 1. The PLL locks when the count reaches 8, and the line of that
+eighth edge is already flagged locked.
+
+Tracking and missing syncs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While locked, the window is ``e`` in ``[p - 8, p + 7]``. The first confirmed edge
+in the window is accepted as measured and clears the miss count. Confirmed
+edges outside the window are ignored. If no edge has been accepted when the
+sample index reaches ``p + 23``, the PLL accepts ``E = P`` as a predicted edge
+and counts a miss. The eighth consecutive predicted edge is still accepted and
+emitted, with locked at 0, and the PLL returns to search with the hit count at
+zero.
+
+On every accepted edge, measured or predicted, ``Lest`` is updated when both
+this edge and ``Eprev`` were measured and the interval is a hit
+(``|(E - Eprev) - Lest| <= 8.0``)::
+
+    Lest = Lest + (((E - Eprev) - Lest) >>> 4)     (signed, floor)
+
+Other intervals leave ``Lest`` alone, so a long gap without sync while the PLL
+searches does not pull the estimate away from the line length.
+
+and then ``Eprev = E``. The integer part of ``Lest``, the lock state and the
+field are status (ADC_STATUS, LINE_LENGTH).
+
+Field and line number
+~~~~~~~~~~~~~~~~~~~~~
+
+A broad-pulse event that follows eight accepted lines without one is the first
+broad pulse of a vertical interval. With ``d`` the integer part of that pulse's
+leading edge minus ``Eprev``, the field is 1 when
+``Lest/4 <= d < 3*Lest/4`` and 0 otherwise. The new field and line number 1
+apply from the next accepted edge. Otherwise the line number goes up by one per
+accepted edge and wraps at 1,024. Lines before the first vertical interval are
+numbered from 1 after reset. The edge event carries ``vertical = 1`` when a
+broad pulse ended since the previous accepted edge.
+
+Event timing
+~~~~~~~~~~~~
+
+Each accepted edge with integer part ``e`` reaches the writer and the burst
+tracker by sample index ``e + 23`` at the latest. Measured edges arrive at
+``e + 16`` or ``e + 17``, and predicted edges at ``p + 23``. The event carries
+the 16.16 edge, the predicted flag, the lock state after this edge, the field,
+the 10-bit line number and the vertical flag.
+
+Burst phase
+-----------
+
+The burst phase of a line is the phase, at the line's leading sync edge, of the
+subcarrier that its burst defines, in units of 1/65,536 of a cycle. A burst
+``u(t) = A*cos(2*pi*fsc*t + theta)``, with ``t`` measured from the edge, has the
+burst phase ``theta * 65536 / (2*pi)``. One degree is 182 LSB, and the tracker
+must agree with the true phase of a clean test signal within 182 LSB.
+
+The source is decimated luma in composite mode and decimated chroma in S-video
+mode, taken from the working mode at the line's edge event. The NCO increment
+per decimated sample is 440,792,767 for PAL and 355,880,339 for NTSC. For an
+accepted edge ``(e, f)``::
+
+    B      = (sum over k = 0..15 of src[e + 216 + k]) >> 4    (composite)
+    B      = 512                                              (S-video)
+    u[k]   = src[e + 248 + k] - B                             k = 0..77, 11-bit signed
+    phi[k] = ((248 + k) * inc - ((f * inc) >> 16)) mod 2^32
+    idx[k] = (phi[k] + 2^25)[31:26]
+    I      = sum of u[k] * cos_t[idx[k]]
+    Q      = sum of u[k] * sin_t[idx[k]]
+
+with ``cos_t[i] = round(511*cos(2*pi*i/64))`` and
+``sin_t[i] = round(511*sin(2*pi*i/64))``. Both sums fit in 28 bits. The
+baseline window covers 5.00 to 5.35 us after the edge and the burst window 5.74
+to 7.52 us, inside the burst of both standards. The table index is rounded, so
+the NCO adds no fixed phase offset.
+
+The angle comes from a 16-step CORDIC in vectoring mode on ``x = I >>> 6`` and
+``y = (-Q) >>> 6``. If ``x < 0``, both are negated and the angle starts at
+32,768. In step ``i`` (0 to 15), with ``y >= 0`` the update is
+``(x + (y >>> i), y - (x >>> i), angle + A[i])``, otherwise
+``(x - (y >>> i), y + (x >>> i), angle - A[i])``, all from the old values, with
+``A[i] = round(atan(2^-i) * 65536 / (2*pi))``. The burst phase is the angle
+modulo 65,536. The RTL and the reference model agree bit for bit.
+
+A new edge event before the window completes abandons the measurement, and that
+line carries the last valid phase. The result for edge ``e`` is ready a few
+samples after its window ends at ``e + 325``, long before the line's descriptor
+is pushed.
+
+Line writer and line buffer
+---------------------------
+
+Delay line and packing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A delay line of 32 decimated samples per channel sits ahead of the writer, so
+when the live index is ``m`` the writer handles sample ``m - 32``. The length
+is the latest edge event (``e + 23``) plus the eight guard samples ahead of the
+edge, plus one sample so that the event arrives before the writer reaches
+sample ``e - 8``.
+
+Samples are packed three to a word by a global lane counter,
+``lane = m mod 3``, counted from reset over the unbounded index. Lane 0 goes to
+bits 9:0, lane 1 to bits 19:10 and lane 2 to bits 29:20. Bits 31:30 are zero and
+are tied low at the macros. A word is complete after its lane-2 sample. Because
+packing is global, a word written to both slots at a line boundary is the same
+word, and the writer drives both slots' data from its one packing register.
+Each column therefore has a single 30-bit write bus.
+
+Slots and guard words
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has two slots of 1,024 words, and each slot is one line held in two
+macros. Line ``L`` with leading edge ``E_L = (e_L, f_L)`` is stored from the word
+that holds sample ``e_L - 8`` (word 0) to the word that holds
+``e_(L+1) + 8``, where ``E_(L+1)`` is the next accepted edge. The words around
+each boundary, about six, belong to both lines and are written to both slots.
+
+Word 0's lane is ``l0 = (e_L - 8) mod 3``, so the edge lies
+``l0 + 8 + f_L/65536`` samples into the line. The descriptor gives this as
+``edge_word = (l0 + 8) / 3``, ``edge_lane = (l0 + 8) % 3`` and
+``edge_fraction = f_L``.
+
+Lines alternate between slot 0 and slot 1. Word ``k`` of slot ``s`` goes to
+macro row ``2s + k[0]`` at address ``k >> 1``, with luma in the west column and
+chroma in the east column.
+
+A line is dropped when ``len = E_(L+1) - E_L`` exceeds 3,054.0 samples or its
+word count would exceed 1,024. The limit is the slot's 3,072 samples less the 16
+guard samples and up to two lane offsets. PAL nominal plus 10% is 3,041
+samples, so every line of a working source fits.
+
+Word counts
+~~~~~~~~~~~
+
+Lines are counted in a 12-bit monotonic word count. Line ``L`` starts at count
+``S_L`` and has ``n_L`` words, and the next line starts at ``S_L + n_L`` when
+``L`` gets a descriptor. A dropped line rewinds the count, so the next line
+starts at the dropped line's start and in its slot. Counts therefore stay
+contiguous, and only the release count crosses between the domains. The write
+count never leaves clk_adc.
+
+Chase rule and overrun
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each slot, ``P_s`` is the start count of the last line in that slot that got
+a descriptor, or none since reset or the last hand-off clear. ``R`` is the
+release count synchronized into clk_adc. Word ``k`` of a line in slot ``s`` may
+be written only when ``P_s`` is none or::
+
+    k < ((R - P_s) mod 4096) <= 2048
+
+The writer can thus follow the reader through a slot, which a jittery source
+needs because draining a line takes a full nominal line time. The upper bound
+is needed. While the reader is still on the line before ``P_s``'s line, ``R`` is
+below ``P_s`` and the plain modulo difference is close to 4,096, which would
+let the writer overwrite a line that has not been read. ``R - P_s`` always lies
+between -1,024 and +2,048, because the reader has entered the line before and
+has not passed the line after, so the bound separates the two cases.
+
+If a word may not be written, the line being written is dropped as an overrun.
+It gets no descriptor, OVERRUN_COUNT goes up by one, and writing resumes at the
+next accepted edge. The delay line still holds that edge's guard samples, so
+the next line is complete and each overrun costs one line. Neither side
+ever waits on the other.
+
+Blanking-interval drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A source 50 ppm fast gains one line on the reader every 20,000 lines (1.28 s).
+Left to the overrun rule, the loss falls on whatever line is being written,
+usually an active one. The writer therefore watches the backlog. At each
+descriptor push of line ``M``::
+
+    backlog = ((S_M + n_M) - R) mod 4096
+
+If ``backlog > n_M + (n_M >> 1)``, the backlog flag is set. If
+``backlog <= n_M``, it is cleared. While the flag is set, the next line whose
+edge event has ``vertical = 1`` is dropped on purpose. It is not written, gets
+no descriptor, BLANKING_DROP_COUNT goes up by one and the flag clears. With the
+reader keeping up at nominal rates the backlog is one line or slightly less at
+each push, so the flag stays clear. Vertical intervals are at most 313 lines
+apart, and a 50 ppm source gains 0.016 line in that time, so the deliberate
+drop always comes first. The overrun rule remains for faster sources. A line dropped
+on purpose is not written, so it can never also count as an overrun.
+
+Step
+~~~~
+
+The writer computes the resampling step of line ``L`` while the tail is
+written::
+
+    step = floor(len * 2^22 / beats)          (24 bits, 2.22)
+
+``beats`` is 1,728 for PAL and 1,716 for NTSC, from the standard latched at
+line ``L``'s own edge. Nominal lines of both standards give 1.6 samples per beat
+(6,710,886). A sequential divider takes 24 clk_adc cycles, and the tail after
+the next edge's event lasts 17 samples (34 cycles). The descriptor is pushed
+once the word that holds ``e_(L+1) + 8`` has been written.
+
+The standard and mode in the descriptor are the working copy latched at the
+line's own edge, and the reader takes the beat count and mode only from the
+descriptor.
+
+Line descriptor
+---------------
+
+The descriptor is the packed ``line_descriptor_t`` of ``bonham_llr_pkg``, 88
+bits, in this order from the most significant field.
+
+==============  =====  =================================================
+field           bits   meaning
+==============  =====  =================================================
+slot            1      slot that holds the line
+start_count     12     word count of word 0
+edge_word       2      word of the leading edge, ``(l0 + 8) / 3``
+edge_lane       2      lane of the leading edge, ``(l0 + 8) % 3``
+edge_fraction   16     fraction of the leading edge
+step            24     samples per beat, 2.22
+standard        1      0 PAL (1,728 beats), 1 NTSC (1,716 beats)
+mode            1      0 composite, 1 S-video
+burst_phase     16     burst phase of the line
+line_number     10     line number
+field           1      field
+locked          1      PLL locked after the leading edge
+predicted       1      leading edge was predicted
+==============  =====  =================================================
+
+Line hand-off
+-------------
+
+Descriptors cross to clk_pix through a four-entry asynchronous FIFO with 3-bit
+Gray pointers and two-flop synchronizers. The entries are flops written in
+clk_adc and read in clk_pix only after the synchronized write pointer covers
+them. The pointer synchronization follows "Asynchronous FIFO design: Gray-code
+almost_full/empty generation and verification", section 2, "Gray-code pointer
+synchronization".
+
+The release count ``R`` is a 12-bit count in clk_pix that moves by at most one
+per cycle. It crosses to clk_adc as a Gray code through a two-flop synchronizer
+per bit and is converted back to binary there. The SRAM itself is the data
+crossing. A word is read only after the descriptor that covers it was pushed,
+and the push follows the word's write.
+
+Each side of the hand-off has a clear. It is the side's own reset, asserted
+asynchronously, or the other domain's reset, passed through a two-flop
+synchronizer and applied as a synchronous clear. A clear returns the FIFO
+pointers, ``R``, ``P_s`` and the writer's open lines to zero or none, and the
+reader ends any line at once with ``vid_valid`` low.
+
+Reader and interpolator
+-----------------------
+
+Line order and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader takes a descriptor when it is idle or while the current line's last
+beat is being fetched, so back-to-back lines leave one beat every two cycles
+with no gap. It starts no new line while the working hold bit
+(READER_CONTROL) is 1. A PAL line takes 3,456 clk_pix cycles (64.0 us) and an
+NTSC line 3,432 cycles (63.56 us), the nominal line times. At nominal rates the
+reader is therefore busy all the time, a faster source builds a backlog, and a
+slower one leaves ``vid_valid`` low between lines.
+
+Accumulator and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phase accumulator is 32 bits, 12 integer and 20 fraction bits::
+
+    a[0]   = ((edge_word * 3 + edge_lane) << 20) | (edge_fraction << 4)
+    a[j+1] = a[j] + (step >> 2)
+
+Beat ``j`` uses ``i = a[j][31:20]`` and ``phase = a[j][19:14]``, and its window
+is samples ``s[i - TAPS/2 + 1]`` to ``s[i + TAPS/2]`` of the slot, where sample
+``x`` is lane ``x % 3`` of word ``x / 3``. The accumulator and window select
+update in one clk_pix cycle, because the next window depends on them.
+
+The guard samples cover the window at both ends for every ``TAPS`` from 8 to 12.
+The first window starts at sample ``l0 + 8 - TAPS/2 + 1``, at least
+``l0 + 3``. The last beat sits one step before the trailing edge, so its window
+ends at most ``TAPS/2 - step`` samples after the edge, 4.4 samples at
+``TAPS = 12`` against the 8 guard samples stored. Truncating the step and
+dropping its two low bits in the accumulator move the last beat at most 0.002
+samples early.
+
+A window of ten samples spans at most four words. The reader fetches one word
+per channel per cycle, three samples against the 0.8 that a beat every two
+cycles consumes, and it fetches the next line's first window during the last
+beats of the current line.
+
+Coefficients
+~~~~~~~~~~~~
+
+The coefficient ROM holds ``coef[p][t]`` for 64 phases and ``TAPS`` taps (10,
+range 8 to 12), 12-bit signed. They are a Kaiser-windowed sinc (beta 6) with
+its cutoff at 0.30 of 43.2 MS/s (12.96 MHz), tap ``t`` at
+``(t - TAPS/2 + 1) - p/64`` samples from the output position, and every phase
+sums to exactly 2,048. ``model/coefficients.py`` generates the table and
+``rtl/coefficient_rom.sv``. Each output sample is::
+
+    out = clamp((sum over t of coef[phase][t] * s[t] + 1024) >>> 11, 0, 1023)
+
+with the samples zero-extended to 11-bit signed. The interpolator alternates
+luma and chroma cycle by cycle, and a beat pairs the two results for the same
+``a[j]``.
+
+Pipeline
+~~~~~~~~
+
+The planned pipeline is below. It counts clk_pix edges from the edge E0 that
+registers a read address in a macro.
+
+=========  =====================================================================
+edge       stage
+=========  =====================================================================
+E0         read address and chip select enter the macros (port 1)
+E0 + T/2   ``dout1`` valid 0.42 to 0.58 ns after the falling edge (estimate)
+E1         read-data registers beside the macros capture the even or odd word
+E2         window registers and tap alignment
+E3         products, ``TAPS`` multipliers of 11-bit samples by 12-bit coefficients
+E4         adder tree
+E5         rounding and saturation to 10 bits
+E6         luma held one cycle to pair with chroma
+E7         output registers drive ``vid_*``
+=========  =====================================================================
+
+The planned read-to-output latency is seven cycles against a limit of 11, which
+the downstream timing generator needs because it inserts blanking and sync codes
+by count. The four spare cycles are for retiming. An assertion in the RTL checks
+the limit, and a second one checks that every read of a line stays in its
+slot's two macros. Only the path from ``dout1`` to the read-data registers has
+half a cycle.
+
+Release
+~~~~~~~
+
+``R`` advances by one per cycle to the line's start count plus the lowest word
+that a later beat of the line still needs. At the end of a line it advances to
+the next descriptor's start count, which is the line's start plus its word
+count, or stops at the last needed word plus one until the next descriptor
+arrives. The SRAM gives no defined result for a read and a write of one
+address in the same cycle, so ``R`` passes a word only two clk_pix cycles after
+the reader issues that word's last read. The macro has then latched the read
+address, and the synchronizer and the writer's pipeline add at least four
+clk_adc cycles before the reused word is written.
+
+Clocks and test modes
+---------------------
+
+The four clocks are asynchronous to one another. Setup uncertainty is 3% of the
+period and hold uncertainty 0.05 ns.
+
+========  ===========  ======================  ===============================
+clock     period (ns)  source                  setup / hold uncertainty (ns)
+========  ===========  ======================  ===============================
+clk_adc   11.574       AFE sampling PLL        0.348 / 0.05
+clk_pix   18.518       chip PLL                0.556 / 0.05
+clk_cfg   37.037       crystal buffer          1.112 / 0.05
+scan_clk  40.0         test controller         1.2 / 0.05
+========  ===========  ======================  ===============================
+
+=========  ==========  ========  ===================  ===================  =========
+mode       scan_mode   scan_en   adc domain           pix domain           cfg
+=========  ==========  ========  ===================  ===================  =========
+func       0           0         clk_adc              clk_pix              clk_cfg
+shift      1           1         scan_clk             scan_clk             scan_clk
+capture    1           0         clk_adc pulse pairs  clk_pix pulse pairs  scan_clk
+=========  ==========  ========  ===================  ===================  =========
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+clk_adc and clk_pix each have a ``clock_controller`` beside their clock pin.
+It is an OR (``clock_or``, ``sky130_fd_sc_hd__or2_4``) of two ``clock_gate``
+legs (``sky130_fd_sc_hd__sdlclkp_4`` with the test pin tied low), one on the
+functional clock and one on scan_clk.
+
+- The functional leg's enable is a flop on the ungated functional clock. It is
+  1 while ``scan_mode``, synchronized into that clock, is 0. When the
+  synchronized ``scan_mode`` is 1, the leg closes at its own clock edge, and the
+  gate's latch keeps the last pulse whole.
+- In capture, a rising edge of the synchronized trigger (``scan_trigger_adc``
+  or ``scan_trigger_pix``), while the synchronized "scan leg closed" flag
+  (``~(scan_en & scan_mode)``) is 1, opens the functional leg for exactly two
+  functional periods. Triggers during an open pair are ignored.
+- The scan leg's enable is ``scan_en & scan_mode & ~functional_leg_open``,
+  without a synchronizer. ``functional_leg_open`` is the functional leg's
+  enable flop, so the scan leg cannot open while the functional leg is open.
+- The controller's own flops and the reset synchronizers are not scanned.
+
+The cfg domain has no controller. A static ``clock_mux``
+(``sky130_fd_sc_hd__mux2_4``) selected by ``scan_mode`` gives it scan_clk in
+both test modes. Register banks that load rarely, such as the burst tracker's
+accumulators, use functional clock gates with ``scan_en`` on the test pin.
+
+Test-program rules
+~~~~~~~~~~~~~~~~~~
+
+The controllers are free of runt and merged pulses only when the test program
+keeps these rules.
+
+1. ``scan_mode`` changes only while ``scan_en`` is 0 and ``rst_cfg_n`` is held
+   low, because the cfg clock mux is static.
+2. ``scan_en`` changes only while scan_clk is low, so the gate latches pass
+   whole scan_clk pulses in every domain at once.
+3. ``scan_en`` rises at least 150 ns after ``scan_mode`` rises or after a
+   capture trigger.
+
+The 150 ns are eight clk_pix periods. The functional leg closes at most four and
+a half clk_pix periods after ``scan_mode`` rises (three for the synchronizer,
+one for the enable flop, half for the gate latch). A capture pair ends at most
+six periods after its trigger (three for the synchronizer, two pulses, one to
+close).
+
+Scan
+~~~~
+
+The flow adds eight chains, balanced within 10% (about 690 flops each) and
+stitched by location, after placement. A lockup latch
+(``sky130_fd_sc_hd__dlxtn``) sits wherever a chain changes domain, and no chain
+ends on a synchronizer's first stage. The RTL ties ``scan_out`` low and leaves
+``scan_in`` unread.
+
+The test program pulses the two controllers in separate windows. That is the
+written reason for excluding cross-domain paths from at-speed timing in capture
+only. The crossings keep the same bounded maximum delay and hold exclusion in
+capture as in func, and clock groups are not used.
+
+Resets
+------
+
+``rst_adc_n``, ``rst_pix_n`` and ``rst_cfg_n`` are asserted asynchronously and
+released through a two-stage ``reset_sync`` in their domain. In ``scan_mode``
+the synchronizer is bypassed and the port drives the domain reset. A reset
+reaches any other domain only through a two-flop synchronizer, as a synchronous
+clear.
+
+- An adc or pix reset clears both sides of the line hand-off, the other side by
+  its synchronized clear. The next line out is the first complete line measured
+  after both domains have left reset.
+- Each register handshake is reset as a pair. The target's reset clears the cfg
+  half through a synchronizer, and the cfg reset clears the target half the same
+  way. When a target leaves reset, or after a cfg reset, the cfg side sends that
+  domain's registers again (the reload).
+- A cfg reset restores every register to its default. The staging and working
+  copies follow through the reload after release.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset must last until every domain it reaches has cleared and its cleared
+state has crossed back, so that the resetting domain never resumes against a
+stale toggle or pointer. A foreign domain of period ``Tf`` has its clear active
+at most ``4 Tf`` after the assertion (up to three edges through the synchronizer
+and one to clear). The resetting domain's own synchronizers, reset with it,
+sample the foreign side again ``2 Tx`` after the port releases. The length
+``t`` must therefore meet ``t + 2 Tx >= 4 Tf``.
+
+=============  ===================  ========================  ==========
+reset          foreign domain       requirement               needed
+=============  ===================  ========================  ==========
+``rst_adc_n``  cfg (handshake)      4 x 37.04 - 2 x 11.57     125.0 ns
+``rst_adc_n``  pix (hand-off)       4 x 18.52 - 2 x 11.57     50.9 ns
+``rst_pix_n``  cfg (handshake)      4 x 37.04 - 2 x 18.52     111.1 ns
+``rst_pix_n``  adc (hand-off)       4 x 11.57 - 2 x 18.52     9.3 ns
+``rst_cfg_n``  adc, pix             4 x 18.52 - 2 x 37.04     0 ns
+=============  ===================  ========================  ==========
+
+The worst case needs 125 ns. The port rule in ``interface.rst`` asks for eight
+clk_cfg periods (296.3 ns) for every reset, alone or together, which is 2.4
+times the need.
+
+Floorplan
+---------
+
+The figures below are the plan's, from the estimated cell area. The outline is
+fixed at RTL freeze from the measured placed cell area, by the same rules.
+
+Outline
+~~~~~~~
+
+The outline is 1.6 times as wide as it is tall and is sized for 45% starting
+utilization, counting cells, taps and macros over the core. We keep a 10 um
+margin between core and die for the pins.
+
+=======================  ==============================================
+item                     value
+=======================  ==============================================
+macros                   8 x 683.1 x 416.54 um = 2.276 mm2
+cells (estimate)         0.40 mm2
+taps (estimate)          0.09 mm2
+core at 45%              2.766 / 0.45 = 6.147 mm2, 3,142 x 1,956 um
+die                      3,162 x 1,976 um (1.6 : 1)
+keep-out                 395 x 395 um in the south-west die corner
+macro array              1,426 um wide, centred
+logic regions            858 um wide on each side of the array
+=======================  ==============================================
+
+The logic regions hold 0.40 mm2 of cells in 3.2 mm2, a light fill, because the
+macros take 37% of the core.
+
+Keep-out
+~~~~~~~~
+
+The south-west corner of the die holds a square keep-out for the ADC trim fuse
+bank, one fifth of the die height (395 um) on a side. It has no rows, no cells
+and no shapes on met1 to met3 (a hard placement blockage and routing
+obstructions). Routes on met4 and met5 may cross it. The clk_adc logic fills the west
+region above and beside it.
+
+Macro array and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros form two columns (luma west, chroma east) of four rows, separated by
+a 60 um vertical channel, and span the full core height with five horizontal
+channels. Rows 0 and 2 are placed R0 and rows 1 and 3 MX. In R0 the read edge
+(port 1, ``dout1``) is on top and the write edge (port 0, ``din0``) at the
+bottom, so the read edges of each slot face each other across its read channel.
+
+===========  ==========  ===========  ===============================================
+band         y from      height       contents
+===========  ==========  ===========  ===============================================
+W0           0           50           write channel, row 0 write edge
+row 0        50          416.5        slot 0, even words, R0
+A            466.5       70           read channel of slot 0
+row 1        536.5       416.5        slot 0, odd words, MX
+W1           953.1       50           write channel, rows 1 and 2 write edges
+row 2        1,003.1     416.5        slot 1, even words, R0
+B            1,419.6     70           read channel of slot 1
+row 3        1,489.6     416.5        slot 1, odd words, MX
+W2           1,906.2     50           write channel, row 3 write edge
+===========  ==========  ===========  ===============================================
+
+Heights are in um from the core's bottom edge. The bands fill 1,956.2 of the
+core's 1,956.4 um. The flow moves each macro so that its top edge lies 0.8 um
+above a multiple of 6.9 um, which shifts a channel edge by less than 3.5 um. The
+track budget below keeps room for that.
+
+Every macro pin sits on one of four edges.
+
+- Write edge (met4): ``addr0[1:0]`` and ``wmask0`` at 80 to 109 um from the
+  macro's west end, ``din0`` at 116 to 296 um, ``dout0`` (unused) at 141 to
+  530 um and ``addr1[8:7]`` at 616 um.
+- Read edge (met4): ``dout1`` at 143 to 531 um, ``addr1[1:0]`` at 592 to
+  599 um and ``clk1`` at 654 um.
+- West side (met3): ``csb0``, ``clk0`` and ``web0`` 40 to 50 um from the write
+  edge, ``addr0[8:2]`` 141 to 185 um from it.
+- East side (met3): ``addr1[6:2]`` 68 to 97 um from the write edge and ``csb1``
+  20 um from the read edge.
+
+Each pin group has its own register or driver beside it. The west column's
+west-side groups face the west region, and the east column's face the vertical
+channel. The read-side groups of the west column sit at the vertical channel,
+and those of the east column at the east region. ``wmask0`` is tied high,
+``web0`` low and ``din0[31:30]`` low by local tie cells.
+
+Track budget
+~~~~~~~~~~~~
+
+We count horizontal runs on met3 (0.68 um pitch) and vertical runs on met2
+(0.46 um pitch). The cells in the channel rows use met1, and the macro pin stubs
+and power straps use met4. We reserve 20% of the tracks for clock
+shielding, pin access and router detours. A 50 um channel then has 58 usable
+tracks, a 70 um channel 82, and the vertical channel 104.
+
+The nets that cross the channels are these.
+
+- Luma and chroma write buses, 30 nets each, shared by both slots.
+- Write address of slot ``s``, 11 nets (word bits 9:0 and the enable). The
+  write-edge groups use bits 2:1 only.
+- Read address, 12 nets (word bits 9:0, enable and slot), shared by all eight
+  macros.
+- Read data, 30 nets per column, after the even/odd select beside the macros.
+- Clock trunks, three tracks each with double spacing, and single branches.
+
+The chroma write bus crosses in read channel A, whose west segment otherwise
+carries only the luma read data, and reaches W0, W1 and W2 through the vertical
+channel. The slot-0 and
+slot-1 write addresses cross in W0 and W2. The read address for the west
+column crosses in the east segment of W1.
+
+=========  ======  =========  =====================  =====================  =========  ======
+channel    usable  west       west segment           east segment           east       worst
+                   mouth                                                    mouth      use
+=========  ======  =========  =====================  =====================  =========  ======
+W0         58      42         14                     33                     2          72%
+A          82      30         65                     65                     65         79%
+W1         58      37         5                      47                     14         81%
+B          82      0          35                     65                     65         79%
+W2         58      42         14                     33                     2          72%
+=========  ======  =========  =====================  =====================  =========  ======
+
+- W0 and W2 west mouth: a write bus (30), the slot's write address (11) and a
+  clk_adc branch. Past the luma registers, 14 nets run on to the vertical
+  channel. The east segment holds the chroma registers' feed (30 data, 2
+  address) and a clock branch.
+- A and B: 30 read-data nets per column, 2 read-address nets for the read-edge
+  group and the clk_pix trunk. A also carries the chroma write bus in its west
+  segment.
+- W1 west mouth: the luma bus, the write-edge address bits of both slots and the
+  clk_adc trunk. The east segment holds the chroma registers' feed for rows 1
+  and 2, the read address on its way west and a clock branch.
+- Vertical channel: the chroma bus (30), one slot's write address (11), the
+  read address (12), the clk_adc trunk and a clk_pix branch, 57 of 104 tracks.
+
+The budget needs the single write bus per column. With separate buses per slot,
+A's west segment would need 95 tracks and W1's east segment 77. Soft
+placement blockages keep unrelated logic out of the channels.
+
+Pins
+~~~~
+
+==============  ===========================  ======  ==============================
+edge            ports                        layer   place
+==============  ===========================  ======  ==============================
+west            ``afe_*``, ``rst_adc_n``     met3    middle third of the edge
+west            ``clk_adc``                  met3    mid-height
+east            ``vid_*``, ``rst_pix_n``     met3    middle third of the edge
+east            ``clk_pix``                  met3    mid-height
+north           ``cfg_*``, ``clk_cfg``,      met2    above the west region
+                ``rst_cfg_n``
+north           ``scan_*``                   met2    above the east region
+==============  ===========================  ======  ==============================
+
+The west middle third (659 to 1,318 um of die height) lies well above the
+keep-out. The register file sits in the north of the west region under its pins.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has met1 follow-pins (0.48 um), met4 vertical straps of 1.6 um at a
+27.14 um pitch and met5 horizontal straps of 1.6 um at a 27.2 um pitch, with the
+block pins on met5. The met5 straps cross the macros and join their met4 supply
+rails (``vccd1``, ``vssd1``). No met4 strap runs in a horizontal channel,
+because every ``din0`` and ``dout1`` pin is a met4 stub that a strap could
+cover. Rows in the channels are fed along their met1 rails from the straps in
+the logic regions and in the vertical channel.
+
+The budget is 3% of 1.8 V, 54 mV per rail. The load is 6 mW per macro (48 mW)
+and about 30 mW of logic, 43.3 mA per rail. We assume the decoder top feeds the
+met5 pins only at the block's west and east edges, which bounds the drop that
+sign-off computes with every met5 pin fed. Logic current is taken at its local
+peak everywhere, 30 mW on 0.40 mm2 of cells placed at 65% density
+(49 mW/mm2). Each macro's 3.33 mA enters through the 15 met5 straps of each net
+that cross it.
+
+==================================================  ==========
+path                                                drop
+==================================================  ==========
+met5 strap, 3,142 um, fed at both ends              9.6 mV
+met4 strap between met5 straps (27.2 um)            below 0.01 mV
+met1 rail between met4 straps (27.14 um)            below 0.01 mV
+met1 rail in a channel, 683 um between feeds        2.2 mV
+total, worst point                                  11.8 mV
+==================================================  ==========
+
+The met5 drop grows with the pitch. At 136 um (five times ours) it reaches
+48 mV, which with the channel rails fills the budget, so the pitch we use keeps
+42 mV of margin. The met4 and met1 drops are negligible, so those pitches can
+follow the routing. Sign-off feeds every met5 pin and should read about 2 mV.
+
+Clock distribution
+------------------
+
+The clock pins sit at mid-height of the west and east edges, each controller
+beside its pin. A trunk of ``clkbuf_16`` built by script starts at each
+controller, and the tree builder takes over at the trunk's taps.
+
+- clk_adc runs east on met3 through the west region and W1 to the vertical
+  channel in two stages of 790 um. There a buffer drives one buffer up and one
+  down the vertical channel on met4, 887 um each, to the east column's ``clk0``
+  pins, the farthest clk_adc sinks at about 2.5 mm.
+- clk_pix runs 870 um west on met3 to a met4 spine beside the array's east
+  edge, which reaches read channels A and B (2 x 477 um). From each end a
+  buffer drives 1,293 um west on met3 to the west column's read-data registers,
+  the farthest clk_pix sinks at about 2.6 mm.
+
+The horizontal runs are on met3 because met4 holds the vertical power straps.
+The estimate uses the ss_100C_1v60 tables, the platform's wire values (met3 and
+met4 0.157 ohm/um, 0.215 and 0.148 fF/um) with Elmore wire delay, four
+``clkbuf_8`` taps on every trunk buffer, and a ``clkbuf_8`` leaf driving an SRAM
+clock pin and 24 flops.
+
+=============================  =============  =============
+stage                          clk_adc (ns)   clk_pix (ns)
+=============================  =============  =============
+controller (gate and OR)       0.87           0.87
+trunk stage 1                  0.45           0.47
+trunk stage 2                  0.55           0.53
+trunk stage 3                  0.51           0.66
+leaf                           0.46           0.55
+insertion at ss                2.83           3.08
+with 5% late derate            2.97           3.23
+=============================  =============  =============
+
+Both stay under the 3.5 ns limit, clk_pix with the smaller margin. Slews stay
+below 0.5 ns. A trial tree at the floorplan stage checks the estimate before
+routing. If it misses, each trunk stage can take two ``clkbuf_16`` in parallel.
+The 3.5 ns limit applies to clk_adc and clk_pix from their pins through their
+controllers in func and capture at every corner. The 0.6 ns skew limit applies
+within each domain in every mode, counting macro clock pins.
+
+Timing budgets
+--------------
+
+Stages
+~~~~~~
+
+The figures are ss_100C_1v60 values. Flops with reset and a scan mux
+(``sdfrtp_1``) have 0.73 to 0.79 ns clock-to-Q and 0.68 ns setup, and ``fa_1``
+takes 1.14 to 1.20 ns from A to SUM.
+
+==============================  =========  =========  =========
+item (ns)                       clk_adc    clk_pix    clk_cfg
+==============================  =========  =========  =========
+period                          11.574     18.518     37.037
+setup uncertainty (3%)          0.347      0.556      1.111
+clock-to-Q                      0.79       0.79       0.79
+setup with scan mux             0.68       0.68       0.68
+skew                            0.60       0.60       0.60
+clock OCV                       0.20       0.20       0.20
+left for logic and wire         8.96       15.69      33.66
+after 5% data derate            8.53       14.94      32.06
+full-adder levels budgeted      6          11         not binding
+==============================  =========  =========  =========
+
+Six full-adder levels (7.2 ns) leave 1.3 ns of a clk_adc stage for wire and
+fan-out. Seven would leave 0.1 ns. The 32-bit accumulator add of the reader
+needs a carry-lookahead adder (about 4 ns), since a ripple carry through 32
+full adders takes about 29 ns.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAM has a typical Liberty view only, used at every corner with a 10% derate,
+so these figures are estimates.
+
+- Read. ``dout1`` changes after the falling edge of ``clk1``, 0.38 ns at light
+  load to 0.53 ns at its 27.6 fF maximum load (0.58 ns derated). Half a period (9.26 ns)
+  less 0.58 access, 0.56 uncertainty, 0.47 setup (``sdfxtp_1``, since the
+  read-data registers need no reset), 0.60 skew and 0.20 clock OCV leaves
+  6.85 ns for the select mux and wire. The pin's capacitance limit binds first
+  and allows about 110 um of met3, so the read-data registers sit in the read
+  channel between the two rows.
+- Write. One clk_adc stage from the local pin registers leaves 9.5 ns after
+  0.79 clock-to-Q, 0.11 ns setup (0.103 ns typical, derated) and the same
+  margins. The
+  binding item is the 0.04 ns transition limit on ``addr0``, ``addr1`` and
+  ``wmask0``, which no cell meets at ss. The flow uses a run-time copy of the
+  Liberty view without that limit, the SDC sets its own limit on those pins, and
+  sign-off lists them as macro pins with that reason. The macro's setup figure
+  is characterized only up to 0.04 ns input transition.
+
+Ports
+~~~~~
+
+The port budgets are in ``interface.rst``.
+
+- AFE inputs leave 5.75 ns after the 4.6 ns input delay, uncertainty, setup and
+  clock OCV. The input registers sit beside the west pins on the first trunk
+  tap. Their clock latency at ff is about 0.6 ns against the 0.8 ns minimum
+  input delay, which leaves about 0.15 ns of hold slack before repair.
+- The output registers sit beside the east pins on an early tap with about
+  1.8 ns of latency at ss. After the 8.3 ns output delay, uncertainty and
+  clock-to-Q, 7.1 ns remain for the path to the pins.
+- The register port has 18.5 ns of external delay on each side of a 37 ns
+  period and leaves more than 15 ns inside.
+
+Timing level
+~~~~~~~~~~~~
+
+bonham_llr is one level with no hierarchy below it. Its sign-off timing is
+therefore the flat timing of the whole block, and no partition boundary needs a
+separate flat check. The whole 54 mV IR budget also belongs to this level.
