@@ -1,0 +1,25 @@
+// Two-flop synchronizer for a single level signal.
+module sync_cell (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  sky130_fd_sc_hd__dfrtp_1 u_stage1 (
+    .CLK     (clk),
+    .D       (d),
+    .RESET_B (rst_n),
+    .Q       (meta)
+  );
+
+  sky130_fd_sc_hd__dfrtp_1 u_stage2 (
+    .CLK     (clk),
+    .D       (meta),
+    .RESET_B (rst_n),
+    .Q       (q)
+  );
+
+endmodule
