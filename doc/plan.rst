@@ -277,21 +277,32 @@ a descriptor, or none since reset or the last hand-off clear. ``R`` is the
 release count synchronized into clk_adc. Word ``k`` of a line in slot ``s`` may
 be written only when ``P_s`` is none or::
 
-    k < ((R - P_s) mod 4096) <= 2048
+    k < ((R - P_s) mod 4096) < 2560
 
 The writer can thus follow the reader through a slot, which a jittery source
 needs because draining a line takes a full nominal line time. The upper bound
 is needed. While the reader is still on the line before ``P_s``'s line, ``R`` is
 below ``P_s`` and the plain modulo difference is close to 4,096, which would
-let the writer overwrite a line that has not been read. ``R - P_s`` always lies
-between -1,024 and +2,048, because the reader has entered the line before and
-has not passed the line after, so the bound separates the two cases.
+let the writer overwrite a line that has not been read. With slots strictly
+alternating, ``R - P_s`` lies between -1,031 and +2,048 words, so any bound
+from 2,049 to 3,064 separates the two cases, and 2,560 is the simplest.
 
-If a word may not be written, the line being written is dropped as an overrun.
-It gets no descriptor, OVERRUN_COUNT goes up by one, and writing resumes at the
-next accepted edge. The delay line still holds that edge's guard samples, so
-the next line is complete and each overrun costs one line. Neither side
-ever waits on the other.
+The writer makes the test at one word of each line. When the next line's edge
+arrives, line ``L`` has reached the word that holds ``e_(L+1) - 8`` and its
+last word ``k_last`` is known. The line is dropped there if it is too long, or
+if ``k_last`` fails the chase rule (an overrun). Otherwise its tail is written
+with no further test. The reader releases words in order, so a tail that passes
+at ``k_last`` cannot be caught later. The test is slightly early, by the six
+or so words of the tail.
+
+An overrun line gets no descriptor, OVERRUN_COUNT goes up by one, and writing
+resumes at the next accepted edge. The delay line still holds that edge's guard
+samples, so the next line is complete and each overrun costs one line. Neither
+side ever waits on the other. A line dropped before its end keeps counting its
+words without writing them, and it is counted, as an overrun or a blanking
+drop, at the next edge's first line word, and only if its length shows that it
+would have been stored. A line that is too long anyway is not counted as an
+overrun.
 
 Blanking-interval drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +317,10 @@ descriptor push of line ``M``::
 If ``backlog > n_M + (n_M >> 1)``, the backlog flag is set. If
 ``backlog <= n_M``, it is cleared. While the flag is set, the next line whose
 edge event has ``vertical = 1`` is dropped on purpose. It is not written, gets
-no descriptor, BLANKING_DROP_COUNT goes up by one and the flag clears. With the
+no descriptor, BLANKING_DROP_COUNT goes up by one and the flag clears. The
+first push after the drop belongs to the line that was open during it, whose
+backlog does not yet show the dropped line. That push may clear the flag but
+not set it, so each backlog event costs exactly one line. With the
 reader keeping up at nominal rates the backlog is one line or slightly less at
 each push, so the flag stays clear. Vertical intervals are at most 313 lines
 apart, and a 50 ppm source gains 0.016 line in that time, so the deliberate

@@ -1345,7 +1345,7 @@ module bonham_llr_tb;
     wait_case_end();
     check_drop_counts(overruns, blanking);
     expect_register(ADDR_ADC_STATUS, 16'h0004, 16'h0000, "backlog flag after the drops");
-    if (blanking < 1) error("no blanking drop with a backlog of 0.7 lines");
+    if (blanking != 1) error($sformatf("%0d blanking drops for one backlog of 0.7 lines, expected one", blanking));
     if (overruns != 0) error($sformatf("%0d overruns where the blanking drop should have made room", overruns));
     foreach (dropped_numbers[i])
       if (dropped_numbers[i] > 4) error($sformatf("active line %0d was dropped", dropped_numbers[i]));
