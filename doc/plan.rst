@@ -434,8 +434,12 @@ beats of the current line.
 Coefficients
 ~~~~~~~~~~~~
 
-The coefficient ROM holds ``coef[p][t]`` for 64 phases and ``TAPS`` taps (10,
-range 8 to 12), 12-bit signed. They are a Kaiser-windowed sinc (beta 6) with
+The coefficient ROM holds ``coef[p][t]`` for 64 phases and ``TAPS`` taps,
+12-bit signed. ``TAPS`` is 8. The plan allowed 8 to 12 once synthesis gave the
+area, and the first full synthesis at 10 taps gave 40,113 cells with the
+flow's delay-mapping ABC script, about 1,050 cells a tap, which is already above
+the 35,000 placed cells planned. Eight taps come nearest, and the guard samples
+and latency hold for every value from 8 to 12. They are a Kaiser-windowed sinc (beta 6) with
 its cutoff at 0.30 of 43.2 MS/s (12.96 MHz), tap ``t`` at
 ``(t - TAPS/2 + 1) - p/64`` samples from the output position, and every phase
 sums to exactly 2,048. ``model/coefficients.py`` generates the table and

@@ -386,7 +386,7 @@ class Result:
     backlog: float
 
 
-def run(afe_luma, afe_chroma, standard, mode, threshold=160, taps=10):
+def run(afe_luma, afe_chroma, standard, mode, threshold=160, taps=8):
     luma = decimate(afe_luma)
     chroma = decimate(afe_chroma)
     if len(luma) >= 1 << 16:

@@ -372,7 +372,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--case", action="append", default=[])
     parser.add_argument("--threshold", type=int, default=160)
-    parser.add_argument("--taps", type=int, default=10)
+    parser.add_argument("--taps", type=int, default=8)
     arguments = parser.parse_args()
 
     chosen = [case for case in CASES if not arguments.case or case.name in arguments.case]

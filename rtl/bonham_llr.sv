@@ -316,7 +316,7 @@ module bonham_llr
   );
 
   // INTERPOLATOR LENGTH
-  localparam int TAPS = 10;
+  localparam int TAPS = 8;
 
   // PIX PIPELINE
   logic read_first;
