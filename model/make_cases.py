@@ -120,12 +120,15 @@ def no_sync_gap():
 
 
 # Line 4 is 3,054 samples long, short of the length limit, but it starts in
-# lane 2 and its last guard sample lands in a 1,025th word.
+# lane 2 and its last guard sample lands in a 1,025th word. Line 8 is kept
+# with 1,019 words. Its trailing edge's first guard sample is in lane 2 of
+# word 1,012, so the writer decides on that word with six tail words to come.
 def long_lines():
     lengths = [PAL.line] * 13
     lengths[2] = 2 * 3050.0
     lengths[4] = 2 * 3054.0 - 0.03
     lengths[6] = 2 * 3060.0
+    lengths[8] = 2 * 3038.0
     return finish(PAL, COMPOSITE, schedule(PAL, 14, first=1209.6, lengths=lengths), 0.27)
 
 
@@ -168,7 +171,14 @@ def gap_dropped(result):
 
 
 def both_limits(result):
-    return reasons(result) == ["words", "length"]
+    return reasons(result) == ["words", "length"] and any(long_tail_words(line) == 1012 for line in kept(result))
+
+
+# Word of the trailing edge's first guard sample, when that sample is in lane 2
+def long_tail_words(line):
+    first = ((line.edge.position >> 16) - bonham_model.GUARD_SAMPLES) // 3
+    guard = (line.next_edge.position >> 16) - bonham_model.GUARD_SAMPLES
+    return guard // 3 - first if guard % 3 == 2 else None
 
 
 CASES = [
@@ -192,7 +202,7 @@ CASES = [
          head_switch, unlocked_after_eight),
     Case("no_sync_gap", "192 us without sync before lock, the line across the gap is dropped",
          no_sync_gap, gap_dropped),
-    Case("long_lines", "lines near the slot size, one kept and two dropped (word count, length)",
+    Case("long_lines", "lines near the slot size, two kept and two dropped (word count, length)",
          long_lines, both_limits),
 ]
 

@@ -485,8 +485,13 @@ module bonham_llr_tb;
     cfg_edges++;
   end
 
+  // The master follows the clock that the cfg domain gets, which is scan_clk in the test modes.
+  logic register_clock;
+
+  assign register_clock = scan_mode ? scan_clk : clk_cfg;
+
   always begin
-    @(posedge clk_cfg);
+    @(posedge register_clock);
     #(DRIVE_DELAY);
     if (monitor_on && rst_cfg_n === 1'b0 && cfg_ack !== 1'b0) error("cfg_ack high during the cfg reset");
     else if (monitor_on && cfg_ack === 1'b1 && previous_ack === 1'b1) error("cfg_ack high for two cycles");
@@ -543,7 +548,7 @@ module bonham_llr_tb;
     forever begin
       wait (command_valid);
       if (!command_now && cfg_aligned_at != $realtime) begin
-        @(posedge clk_cfg);
+        @(posedge register_clock);
         #(DRIVE_DELAY);
       end
       domain = register_domain(command_address);
@@ -558,7 +563,7 @@ module bonham_llr_tb;
       access_open = 1;
       started = $realtime;
       while (!result_completed && !access_abort) begin
-        @(posedge clk_cfg);
+        @(posedge register_clock);
         #(DRIVE_DELAY);
         result_cycles++;
         if (access_abort) ;
@@ -572,7 +577,7 @@ module bonham_llr_tb;
           abort($sformatf("no cfg_ack for %s %02h after %0d cycles", pick(command_write, "write", "read"), command_address, result_cycles));
       end
       if (result_completed) begin
-        @(posedge clk_cfg);
+        @(posedge register_clock);
         #(DRIVE_DELAY);
         progress();
       end
@@ -689,6 +694,7 @@ module bonham_llr_tb;
 
   bit phase_hold_valid = 0;
   logic [15:0] phase_hold = 16'h0000;
+  bit capture_span = 0;                           // the capture test follows the beats itself
 
   bit previous_valid = 0;
   int previous_first_cycle = 0;
@@ -729,6 +735,7 @@ module bonham_llr_tb;
 
   function automatic void check_output();
     logic [19:0] data;
+    if (capture_span) return;
     if (hold_span) hold_touched = 1;
     quiet_cycles = vid_valid === 1'b1 ? 0 : quiet_cycles + 1;
 
@@ -737,8 +744,20 @@ module bonham_llr_tb;
       if (vid_valid !== 1'b0 || vid_line_start !== 1'b0) error("vid_valid or vid_line_start high during the pix reset");
       return;
     end
+
+    // The burst phase holds through an adc reset too, until the next line's first beat.
+    if (phase_hold_valid && !(vid_valid === 1'b1 && vid_line_start === 1'b1) && vid_burst_phase !== phase_hold) begin
+      error($sformatf("vid_burst_phase changed from %04h to %04h between line starts%s", phase_hold, vid_burst_phase,
+                      pick(clear_pending, " during a hand-off clear", "")));
+      phase_hold_valid = 0;
+    end
+
     if (clear_pending) begin
       if (pix_cycle > clear_grace_until && vid_valid !== 1'b0) error("vid_valid high during a hand-off clear");
+      if (vid_valid === 1'b1 && vid_line_start === 1'b1) begin
+        phase_hold = vid_burst_phase;
+        phase_hold_valid = 1;
+      end
       return;
     end
     if ($isunknown({vid_valid, vid_line_start})) begin
@@ -746,11 +765,7 @@ module bonham_llr_tb;
       return;
     end
 
-    // Held values and gaps
-    if (phase_hold_valid && !(vid_valid && vid_line_start) && vid_burst_phase !== phase_hold) begin
-      error($sformatf("vid_burst_phase changed from %04h to %04h between line starts", phase_hold, vid_burst_phase));
-      phase_hold_valid = 0;
-    end
+    // Gaps
     if (line_open && line_epoch != video_epoch) begin
       line_open = 0;
       lines_excused++;
@@ -944,12 +959,12 @@ module bonham_llr_tb;
   endfunction
 
   // RESET SEQUENCES
-  function automatic void begin_clear();
+  function automatic void begin_clear(input bit pix);
     video_epoch++;
     clear_pending = 1;
     clear_grace_until = pix_cycle + CLEAR_EDGES - 1;
     window_open = 0;
-    phase_hold_valid = 0;
+    if (pix) phase_hold_valid = 0;
     previous_valid = 0;
   endfunction
 
@@ -1019,7 +1034,7 @@ module bonham_llr_tb;
       in_reset[DOMAIN_PIX] = 1;
       assert_time[DOMAIN_PIX] = $realtime;
     end
-    if (adc || pix) begin_clear();
+    if (adc || pix) begin_clear(pix);
   endtask
 
   task automatic release_resets(input bit adc, input bit pix, input bit cfg);
@@ -1135,12 +1150,21 @@ module bonham_llr_tb;
   endtask
 
   // STATUS CHECKS WITH VIDEO
-  // Pix status read mid-line
-  task automatic check_pix_status();
+  // Pix status read mid-line, on a line with a predicted edge if asked
+  task automatic check_pix_status(input bit on_predicted = 1'b0);
     logic [15:0] value;
     int line;
     int started;
-    while (!(line_open && !line_form && line_beats_seen > 20 && line_beats_seen < 1200)) @(negedge clk_pix);
+    int last;
+    last = -1;
+    for (int candidate = expected_next; candidate < expected_end; candidate++)
+      if (line_predicted(candidate)) last = candidate;
+    if (on_predicted && last < 0) abort($sformatf("case %s has no predicted line left for a status check", case_name[stream_case]));
+    while (!(line_open && !line_form && line_beats_seen > 20 && line_beats_seen < 1200 &&
+             (!on_predicted || (candidates.size() > 0 && line_predicted(candidates[0]))))) begin
+      @(negedge clk_pix);
+      if (on_predicted && (expected_next > last || case_done)) abort("every predicted line ended before a status read could meet it");
+    end
     line = candidates.size() > 0 ? candidates[0] : -1;
     started = lines_started;
     read_register(ADDR_LAST_LINE_NUMBER, value);
@@ -1260,6 +1284,12 @@ module bonham_llr_tb;
     expect_register(ADDR_OVERRUN_COUNT, 16'hFFFF, 16'h0000, "no overrun");
   endtask
 
+  function automatic bit case_predicts(int slot);
+    for (int line = case_line_first[slot]; line < case_line_first[slot] + case_line_count[slot]; line++)
+      if (line_predicted(line)) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_sources();
     string names[$];
     int ppm[$];
@@ -1276,6 +1306,7 @@ module bonham_llr_tb;
         wait_lines(8);
         check_adc_status();
       end
+      if (case_predicts(slot)) check_pix_status(1'b1);
       wait_case_end();
       check_drop_counts(overruns, blanking);
     end
@@ -1464,6 +1495,155 @@ module bonham_llr_tb;
       if (choice[2] && !choice[0]) wait_lines(1);
       else wait_lines(2);
     end
+    reset_at_queued_line_start();
+    test_capture();
+  endtask
+
+  // A line queued before the last beat of the line ahead starts exactly two cycles per beat after it, so the cycle of
+  // its first beat is known. clk_adc 2% fast keeps the lines queued. The adc reset falls three cycles before that
+  // beat, which brings the hand-off clear to the output registers together with the beat. The line is cut before its
+  // first beat, and vid_burst_phase keeps the phase of the line ahead until the next line starts.
+  task automatic reset_at_queued_line_start();
+    int line;
+    int target;
+    set_adc_offset(20000);
+    if (case_done || expected_end - expected_next < 6) start_case(stream_case);
+    wait_lines(2);
+    while (!(line_open && !line_form && !line_ignored && candidates.size() == 1)) @(negedge clk_pix);
+    line = candidates[0];
+    if (line + 1 >= expected_end) abort($sformatf("case %s too short for a reset at a queued line start", case_name[stream_case]));
+    target = line_first_cycle + 2 * line_beats(line);
+    while (pix_cycle < target - 3) @(negedge clk_pix);
+    if (afe_captured < line_queued(line + 1)) abort($sformatf("%s was not queued ahead of its start", line_text(line + 1)));
+    note($sformatf("adc reset three cycles before the first beat of %s", line_text(line + 1)));
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+    wait_lines(2);
+    set_adc_offset(-3000);
+  endtask
+
+  // CAPTURE MODE
+  // Each capture trigger lets exactly two pulses of its functional clock through. On clk_pix a pair moves the line
+  // being output on by one beat. On clk_adc the pairs are what let an adc register access complete, since the
+  // register port runs on scan_clk in the test modes. scan_en stays low throughout.
+  localparam int CAPTURE_SETTLE = 8;              // clk_pix periods for a leg to close or a pair to end
+  localparam int CAPTURE_TRIGGERS = 6;
+  localparam int ADC_TRIGGER_LIMIT = 8;
+
+  bit capture_previous_valid = 0;
+  int capture_beats = 0;
+
+  function automatic logic [39:0] video_outputs();
+    return {vid_valid, vid_line_start, vid_field, vid_locked, vid_luma, vid_chroma, vid_burst_phase};
+  endfunction
+
+  // Outputs move only at rising edges, so each clk_pix cycle is judged at its falling edge.
+  task automatic capture_cycle();
+    @(negedge clk_pix);
+    if (vid_valid === 1'b1 && !capture_previous_valid) begin
+      capture_beats++;
+      if (vid_line_start !== 1'b0) error("a line started while the capture test was inside a line");
+      else if (vid_field !== line_field_seen || vid_locked !== line_locked_seen) error("vid_field/vid_locked changed inside a line in capture");
+      else next_beat({vid_luma, vid_chroma});
+    end
+    capture_previous_valid = vid_valid === 1'b1;
+  endtask
+
+  task automatic pix_trigger_pairs(input bit bounce, input string what);
+    int beats_before;
+    beats_before = capture_beats;
+    scan_trigger_pix = 1'b1;
+    if (bounce) begin
+      capture_cycle();
+      scan_trigger_pix = 1'b0;
+      capture_cycle();
+      scan_trigger_pix = 1'b1;
+    end
+    repeat (CAPTURE_SETTLE) capture_cycle();
+    scan_trigger_pix = 1'b0;
+    repeat (CAPTURE_SETTLE) capture_cycle();
+    if (capture_beats - beats_before != 1) error($sformatf("%s gave %0d beats, expected one from two clk_pix pulses", what, capture_beats - beats_before));
+  endtask
+
+  task automatic test_capture();
+    int slot;
+    int triggers;
+    int cycles;
+    bit completed;
+    bit done;
+    logic [15:0] value;
+    logic [39:0] frozen;
+    slot = stream_case;
+    if (case_done || expected_end - expected_next < 4) begin
+      start_case(slot);
+      wait_lines(1);
+    end
+    wait (!access_busy);
+    while (!(line_open && !line_form && !line_ignored && line_beats_seen > 100 && line_beats_seen < 1000)) @(negedge clk_pix);
+
+    // Entry, with the register port in reset while scan_mode rises
+    note($sformatf("capture mode from beat %0d of %s", line_beats_seen, line_text(candidates[0])));
+    assert_resets(1'b0, 1'b0, 1'b1);
+    repeat (CAPTURE_SETTLE) @(negedge clk_pix);
+    capture_span = 1;
+    capture_previous_valid = vid_valid === 1'b1;
+    scan_mode = 1'b1;
+    repeat (CAPTURE_SETTLE) capture_cycle();
+    frozen = video_outputs();
+    for (int i = 0; i < 2 * CAPTURE_SETTLE; i++) begin
+      capture_cycle();
+      if (video_outputs() !== frozen) begin
+        error($sformatf("vid_* still moving %0d clk_pix periods after scan_mode rose", CAPTURE_SETTLE + i + 1));
+        break;
+      end
+    end
+
+    // clk_pix pairs
+    for (int i = 0; i < CAPTURE_TRIGGERS; i++) pix_trigger_pairs(1'b0, $sformatf("clk_pix capture trigger %0d", i));
+
+    // A trigger that falls and rises again one period later has its second synchronized rise inside the open pair.
+    pix_trigger_pairs(1'b1, "a clk_pix trigger that fell and rose again during its pair");
+    frozen = video_outputs();
+
+    // clk_adc pairs, with the register port running on scan_clk
+    @(negedge scan_clk);
+    rst_cfg_n = 1'b1;
+    in_reset[DOMAIN_CFG] = 0;
+    release_time[DOMAIN_CFG] = $realtime;
+    done = 0;
+    fork
+      begin
+        cfg_access(1'b0, ADDR_LINE_LENGTH, 16'h0000, 1'b0, value, cycles, completed);
+        done = completed;
+      end
+    join_none
+    repeat (4 * RELOAD_LIMIT) @(posedge scan_clk);
+    if (done) error("an adc register access completed in capture before any clk_adc trigger");
+    triggers = 0;
+    while (!done && triggers < ADC_TRIGGER_LIMIT) begin
+      @(negedge clk_adc);
+      scan_trigger_adc = 1'b1;
+      repeat (2 * CAPTURE_SETTLE) @(negedge clk_adc);
+      scan_trigger_adc = 1'b0;
+      repeat (4 * CAPTURE_SETTLE) @(negedge clk_adc);
+      triggers++;
+    end
+    repeat (RELOAD_LIMIT) @(posedge scan_clk);
+    if (!done) error($sformatf("no acknowledge for LINE_LENGTH in capture after %0d clk_adc triggers", triggers));
+    else if (int'(value) < PAL_LENGTH - 8 || int'(value) > PAL_LENGTH + 8) error($sformatf("LINE_LENGTH %0d read in capture", value));
+    else note($sformatf("LINE_LENGTH read in capture after %0d clk_adc triggers", triggers));
+    if (video_outputs() !== frozen) error("vid_* moved during clk_adc capture triggers");
+
+    // Exit with the register port in reset, then the case again from an adc reset. The pix leg takes up to four and a
+    // half periods to reopen, so the hand-off clear reaches vid_valid that much later.
+    assert_resets(1'b1, 1'b0, 1'b1);
+    #(CFG_PERIOD);
+    scan_mode = 1'b0;
+    clear_grace_until = pix_cycle + CLEAR_EDGES + 5;
+    capture_span = 0;
+    #(RESET_MINIMUM);
+    release_resets(1'b0, 1'b0, 1'b1);
+    start_case(slot);
+    wait_lines(3);
   endtask
 
   // REGISTER PORT WITHOUT VIDEO
