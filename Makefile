@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+BUILD ?= build
+FLOW_BUILD := $(BUILD)/flow
+SDC ?= constraints/func.sdc
+
+# PHYSICAL FLOW
+# The stages run through the OpenROAD flow scripts with the hooks in flow/.
+# A stage reruns only when the content of its inputs changes. Each stage
+# depends on a hash file, and every generated input, which is rewritten only
+# when its content differs.
+RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/base
+CI_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/ci
+VIEWS := $(FLOW_BUILD)/views
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+REPLACE_IF_CHANGED = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS := design.json $(RTL) $(wildcard constraints/*.sdc) flow/config.mk flow/synth_keep.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/wrappers.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+  flow/keepout.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/config.mk flow/wrappers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_TRIAL_INPUTS := flow/wrappers.tcl flow/clock_roots.tcl flow/cts_trial.tcl
+
+.PHONY: synth floorplan global-place place cts-trial ci-flow floorplan-check clean-flow FORCE
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+cts-trial: $(FLOW_BUILD)/cts_trial.odb
+
+# HASH STAMPS
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@cat $(INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(FLOW_BUILD)/synth.hash: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_BUILD)/floorplan.hash: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/place.hash: INPUTS = $(PLACE_INPUTS)
+$(FLOW_BUILD)/cts_trial.hash: INPUTS = $(CTS_TRIAL_INPUTS)
+
+# RUN-TIME VIEWS AND SDC
+# The SRAM views are copies of the kit's, never committed. The flow copies
+# its SDC into the results folder, so it is given a one-line file that
+# sources the functional-mode SDC by its full path.
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C_fast.lib
+
+$(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new
+	@$(REPLACE_IF_CHANGED)
+
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.new
+	@$(REPLACE_IF_CHANGED)
+
+$(VIEWS)/$(SRAM)_TT_1p8V_25C_fast.lib: $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+	sed 's/^library *(\(.*\)) *{/library (\1_fast) {/' $< > $@.new
+	@$(REPLACE_IF_CHANGED)
+
+$(FLOW_BUILD)/func.sdc: FORCE
+	@mkdir -p $(@D)
+	@echo "source $(abspath $(SDC))" > $@.new
+	@$(REPLACE_IF_CHANGED)
+
+# STAGES
+$(RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.hash $(SRAM_VIEWS) $(FLOW_BUILD)/func.sdc
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_BUILD)/floorplan.hash
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_BUILD)/cts_trial.odb: $(RESULTS)/3_place.odb $(FLOW_BUILD)/cts_trial.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_cts_trial \
+	  CTS_TRIAL_ODB=$(CURDIR)/$@
+
+# CHECKS
+# ci-flow stops after global placement. It fails on an unconstrained
+# endpoint, an SDC object that matches nothing, an illegal macro, an
+# unconnected supply pin and on any floorplan or scan target. Its global
+# placement is not timing-driven, which keeps the run near ten minutes, so it
+# places in a variant of its own. None of its checks depends on timing.
+$(CI_RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
+	@mkdir -p $(@D)
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc) $(@D)
+	$(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-flow: $(CI_RESULTS)/3_3_place_gp.odb
+	status=0; \
+	$(ORFS) FLOW_VARIANT=ci run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=3_3_place_gp.odb CHECK_GRID=floorplan || status=1; \
+	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb || status=1; \
+	exit $$status
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+floorplan-check:
+	SYNTH_ODB=$(RESULTS)/1_synth.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
+	  FLOW_CONFIG=flow/config.mk RESULTS_DIR=$(RESULTS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# LANDING GATE
+.PHONY: ci
+ci:
+	scripts/ci.sh
