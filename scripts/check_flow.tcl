@@ -35,11 +35,53 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
+# An endpoint reached only from input ports that carry no input delay but a
+# set_max_delay is an asynchronous input into a synchronizer (scan triggers)
+# or chain data outside shift. OpenSTA lists it as unconstrained because the
+# port has no arrival, yet the bound holds, so such endpoints are counted apart.
 tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints}
-set count 0
+set count -1
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> count
-set names [lrange [regexp -all -inline -line {^  \S+$} $setup_messages] 0 9]
-result [expr {$count == 0}] unconstrained_endpoints "$count unconstrained endpoints [join [lmap name $names {string trim $name}] {, }]"
+if {$count < 0 && ![regexp {unconstrained endpoint} $setup_messages]} {
+  set count 0
+}
+set names [lmap name [regexp -all -inline -line {^  \S+$} $setup_messages] {string trim $name}]
+set written [file join [file dirname $::env(RESULTS_DIR)] check_flow_written.sdc]
+write_sdc -no_timestamp $written
+set handle [open $written]
+set exceptions [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set max_delays [lsearch -all -inline [split $exceptions "\n"] {set_max_delay*-from*}]
+set bounded {}
+set open_endpoints {}
+foreach name $names {
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+  set asynchronous 1
+  foreach start $starts {
+    set port [get_name $start]
+    set covered 0
+    foreach line $max_delays {
+      if {[string first $port $line] >= 0} {
+        set covered 1
+      }
+    }
+    if {[get_ports -quiet $port] eq "" || !$covered} {
+      set asynchronous 0
+    }
+  }
+  if {$asynchronous && [llength $starts] > 0} {
+    lappend bounded $name
+  } else {
+    lappend open_endpoints $name
+  }
+}
+if {$count != [llength $names]} {
+  result 0 unconstrained_endpoints "check_setup reported $count endpoints but listed [llength $names]"
+} else {
+  result [expr {[llength $open_endpoints] == 0}] unconstrained_endpoints \
+    "[llength $open_endpoints] unconstrained endpoints [join [lrange $open_endpoints 0 9] {, }]"
+  puts "NOTE bounded_inputs: [llength $bounded] endpoints reached only from ports bounded by set_max_delay"
+}
 
 # MACROS
 set problems {}
