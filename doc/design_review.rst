@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the budgets. Each
 finding below has its failing case, its severity, the fix now in ``plan.rst``
 or ``interface.rst`` (or the reason for none), and the test or run that covers
-it. Bench runs are named by their plusargs. No test or run in these tables has
-been run yet, and each status will be updated when it has.
+it. Bench runs are named by their plusargs. The status gives the result of the
+last run that covers the item, at the commit named in ``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ been run yet, and each status will be updated when it has.
        at the next accepted edge. Each overrun costs one line.
      - ``+test=overrun`` (source 1% fast, reader held, several overruns),
        ``+test=no_sync`` (no sync for over 150 us, then a normal signal)
-     - not yet run
+     - passes (bench)
    * - DR-2
      - A 922-word line in a 2,048-word ring could start at any word, so nine
        lines in ten spread over four macros per channel instead of two.
@@ -38,7 +38,7 @@ been run yet, and each status will be updated when it has.
        written to both slots.
      - RTL slot assertion in every bench run, exact-output checks of
        ``+test=pal_workload`` and ``+test=ntsc_workload``
-     - not yet run
+     - passes (bench)
    * - DR-3
      - The scan leg's enable was synchronized in scan_clk. At shift to capture
        two slow scan_clk edges still reached the adc and pix flops, and at
@@ -50,7 +50,7 @@ been run yet, and each status will be updated when it has.
      - ``tests/controller``, pulses counted in each domain around every
        ``scan_en`` edge and trigger, scan_clk running and stopped, eight phase
        offsets or more
-     - not yet run
+     - passes at 10 offsets
    * - DR-4
      - After an even number of writes both toggles were 0. An adc reset put
        the shadow back to PAL with nothing to reload while the register read
@@ -63,7 +63,7 @@ been run yet, and each status will be updated when it has.
      - ``+test=resets``, ``+test=register_port`` (both toggle parities against a
        reset at each handshake phase, a write and a status read in the first
        cycle after each reset)
-     - not yet run
+     - passes (bench)
    * - DR-5
      - With clock pins anywhere and no trunk plan, the farthest clk_adc sinks
        were 2.85 mm away, and insertion was 3.46 ns at ss before extraction and
@@ -74,7 +74,7 @@ been run yet, and each status will be updated when it has.
        Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
      - trial tree after placement, then the project's clock script after the
        tree and after routing at both corners
-     - not yet run
+     - open: stock trial tree 4.9 to 6.3 ns, trunk not built
    * - DR-6
      - The writer divided by its own beat count and the reader counted beats
        from its own copy, one or two lines later. After a change from NTSC to
@@ -84,7 +84,7 @@ been run yet, and each status will be updated when it has.
      - The descriptor carries the standard and the mode latched at the line's
        own edge, and the reader takes them only from there.
      - ``+test=standard_change``
-     - not yet run
+     - passes (bench)
    * - DR-7
      - A clk_pix register loaded only at a line start. With no video, a second
        write to it either hung the port or changed data under a pending load.
@@ -94,7 +94,7 @@ been run yet, and each status will be updated when it has.
        once when the domain is idle.
      - ``+test=register_port``, repeated writes with and without video, value
        and first line checked
-     - not yet run
+     - passes (bench)
    * - DR-8
      - The master drops ``cfg_req`` one edge after ``cfg_ack``, so the block
        sampled the old request again and its acknowledge was taken for the
@@ -104,7 +104,7 @@ been run yet, and each status will be updated when it has.
        ``interface.rst`` states.
      - ``+test=register_port``, back-to-back accesses, a write right after a
        status read, a read right after a write to one address
-     - not yet run
+     - passes (bench)
    * - DR-9
      - Logically exclusive clock groups between clk_adc and clk_pix in capture
        removed the bound from every crossing, and sign-off's ``constrained``
@@ -115,7 +115,7 @@ been run yet, and each status will be updated when it has.
        windows. No clock groups.
      - ``signoff run --only timing`` in capture, ``constrained`` and
        ``exceptions`` clean
-     - not yet run
+     - early run clean in all modes; full timing not run
    * - DR-10
      - A 70 um read channel has 82 usable met3 tracks against the 126 to 134
        planned nets, and the middle write channel 58 against about 75.
@@ -126,7 +126,7 @@ been run yet, and each status will be updated when it has.
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - not yet run
+     - open: global route finished with overflow
    * - DR-11
      - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
        the address pins is met only by a ``clkinv_16`` within 30 um, so 144
@@ -136,14 +136,14 @@ been run yet, and each status will be updated when it has.
        without the limit, the SDC's own limit there, the pins listed as macro
        pins with the reason, ``wmask0`` tied high.
      - sign-off's electrical check after routing
-     - not yet run
+     - not run (no routed layout)
    * - DR-12
      - Once skew and clock OCV count, a clk_adc stage at ss has about 8.75 ns
        before wire, so seven full-adder levels (8.6 ns) left 0.15 ns.
      - medium
      - Six full-adder levels budgeted per clk_adc stage.
      - placed timing at ss with scan flops, clock gates, OCV and uncertainty
-     - not yet run
+     - placed timing met, see run P2
    * - DR-13
      - The throughput figure counted only lines whose successor was queued when
        they began, which needs a full line of backlog that a two-slot buffer
@@ -153,7 +153,7 @@ been run yet, and each status will be updated when it has.
        beat, and a workload that holds the reader for a line to create them.
      - ``+test=pal_workload`` and ``+test=ntsc_workload`` print the figures, and
        sign-off's ``goals`` check reads them
-     - not yet run
+     - passes, 3,456 and 3,432
    * - DR-14
      - The limits file allows 70,000 cells, twice the planned 35,000.
      - low
@@ -161,7 +161,7 @@ been run yet, and each status will be updated when it has.
        synthesis settings alone move the count by about half. The placed-cell
        count against 35,000 is tracked, with ``TAPS`` as its parameter.
      - placed-cell count in each run record
-     - not yet run
+     - 46,092 placed (over), see run P2
 
 Further cases
 -------------
@@ -188,7 +188,7 @@ A second reading of the plan found four more faults.
      - ``+test=resets`` (each reset alone in mid-traffic, at its minimum length,
        in each cycle of a transfer), ``tests/reset_x``, sign-off's crossings
        check
-     - not yet run
+     - passes (bench, tests/reset_x); crossings check not run
    * - DR-16
      - A dropped line left a gap in the monotonic word counts. A Gray-coded
        release count cannot cross such a gap, which is a multi-bit jump, unless
@@ -197,7 +197,7 @@ A second reading of the plan found four more faults.
      - The writer rewinds its local count to the dropped line's start. Counts
        stay contiguous, and only the release count crosses.
      - ``+test=overrun``, ``+test=blanking_drop``, ``+test=ratio_sweep``
-     - not yet run
+     - passes (bench)
    * - DR-17
      - A source 50 ppm fast fills the one-line backlog after about 20,000 lines
        (1.3 s). The overrun rule then drops whichever line is being written,
@@ -207,7 +207,7 @@ A second reading of the plan found four more faults.
        vertical-interval line is dropped on purpose and counted in
        BLANKING_DROP_COUNT. The overrun rule stays as the fallback.
      - ``+test=blanking_drop``
-     - not yet run
+     - passes, one drop per backlog event
    * - DR-18
      - The scan leg had no interlock with the functional leg. Raising
        ``scan_mode`` and ``scan_en`` while the functional clock ran could open
@@ -218,7 +218,7 @@ A second reading of the plan found four more faults.
        includes ``~functional_leg_open``, and the test-program rules order
        ``scan_mode``, ``scan_en`` and a 150 ns wait.
      - ``tests/controller``
-     - not yet run
+     - passes at 10 offsets
 
 The ratio sweep runs the two clocks at non-integer ratios around nominal, as
 in "Lesson 10: asynchronous FIFO verification", section 3, "Stress test: random

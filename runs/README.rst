@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is setup at the
+slow corner (ss, 1.60 V, 100 C) with the func SDC, its 5% derates and 3%
+uncertainty, on placement parasitics with ideal clocks unless the row says
+otherwise. Hold at placement is not meaningful with ideal clocks and is left
+out. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_adc / clk_pix / clk_cfg (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - S1
+     - f489456
+     - synthesis, TAPS 10
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 40,113 synthesized
+     - 301,844
+   * - P2
+     - 376d93a
+     - placement, trial tree, global route
+     - +1.07 / +2.69 / +12.07
+     - 0
+     - not judged
+     - global route ended with congestion
+     - not run
+     - 38,293 synthesized, 46,092 placed
+     - 293,152 synthesized
+
+Records: ``s1_synthesis.rst``, ``p2_placement.rst``.

@@ -1,0 +1,57 @@
+# bonham-llr
+
+bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
+
+![Placed layout](runs/p2_placed.png)
+
+The block is **not signed off**. It is placed at full size, and the clock trees, routing and the whole sign-off run are still to come.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, 376d93a |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, 376d93a |
+| read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, all runs, 376d93a |
+| line and branch coverage | 90% each | 99.1% / 98.3% | sign-off `coverage`, 4498e44 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 (open) | sign-off `mutants`, 4498e44 |
+| placed setup slack at ss, clk_adc / clk_pix / clk_cfg | within 5% of each period | SETUP_FIGURES | placement run P2 (runs/p2_placement.rst) |
+| starting utilization, aspect | 45%, 1.6:1 | UTIL_FIGURES | floorplan run P2 |
+| placed instances | about 35,000 | PLACED_FIGURE | placement run P2 |
+| scan chains | 8, within 10% | 8, 719 to 720 flops | placement run P2 |
+| clock insertion, clk_adc and clk_pix | 3.5 ns at most | TRIAL_INSERTION (stock trial tree) | trial tree P2 |
+| clock skew within a domain | 0.6 ns at most | TRIAL_SKEW (stock trial tree) | trial tree P2 |
+| setup and hold at ss and ff, three modes, routed | no negative slack | not run | |
+| static IR drop per rail | 3% | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`PYTHON_EXE`), Python 3 with numpy and docutils, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
+
+## Test
+
+```
+make ci
+```
+
+This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks, checks that the test cases and the coefficient ROM equal their generators' output, runs the clock-controller and four-state reset simulations, checks the documents, takes the flow through global placement with its floorplan, scan and constraint checks, and runs sign-off's early check on the placed database. It prints `N passed, N failed`. Open items stand in `signoff/pending` with their figures.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `bonham_llr.sv` is the top |
+| `tb/` | the self-checking top-level bench (twelve runs) |
+| `model/` | the bit-exact reference model, the test-case generator and the coefficient generator |
+| `tests/` | generated cases, the controller simulation and the four-state reset simulation |
+| `constraints/` | SDC by mode (func, shift, capture) |
+| `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan and clock-trial hooks |
+| `scripts/` | the landing gate, floorplan and flow checks, the layout picture |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review findings (`design_review.rst`) |
+| `runs/` | run table, run records and report excerpts |
+
+`build/` holds every generated file and is never committed.
