@@ -15,12 +15,12 @@ The block is **not signed off**. It is placed at full size, and the clock trees,
 | read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, all runs, 376d93a |
 | line and branch coverage | 90% each | 99.1% / 98.3% | sign-off `coverage`, 4498e44 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 (open) | sign-off `mutants`, 4498e44 |
-| placed setup slack at ss, clk_adc / clk_pix / clk_cfg | within 5% of each period | SETUP_FIGURES | placement run P2 (runs/p2_placement.rst) |
-| starting utilization, aspect | 45%, 1.6:1 | UTIL_FIGURES | floorplan run P2 |
-| placed instances | about 35,000 | PLACED_FIGURE | placement run P2 |
-| scan chains | 8, within 10% | 8, 719 to 720 flops | placement run P2 |
-| clock insertion, clk_adc and clk_pix | 3.5 ns at most | TRIAL_INSERTION (stock trial tree) | trial tree P2 |
-| clock skew within a domain | 0.6 ns at most | TRIAL_SKEW (stock trial tree) | trial tree P2 |
+| placed setup slack at ss, clk_adc / clk_pix / clk_cfg | within 5% of each period | +1.07 / +2.69 / +12.07 ns (func and capture alike, ideal clocks) | run P2 (`runs/p2_placement.rst`), 376d93a |
+| starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,094.42 x 1,933.92 um | run P2, 376d93a |
+| placed instances | about 35,000 | 46,092 (open) | run P2, 376d93a |
+| scan chains | 8, within 10% | 8, 719 to 720 flops | run P2, 376d93a |
+| clock insertion, clk_adc and clk_pix | 3.5 ns at most | 5.10 to 6.30 ns / 4.91 to 6.13 ns (open) (stock trial tree) | run P2, 376d93a |
+| clock skew within a domain | 0.6 ns at most | 1.20 / 1.22 ns (open) (stock trial tree) | run P2, 376d93a |
 | setup and hold at ss and ff, three modes, routed | no negative slack | not run | |
 | static IR drop per rail | 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
