@@ -116,6 +116,13 @@ floorplan-check:
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# SCAN SHIFT
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: scan-shift
+scan-shift:
+	tests/scan_shift/run $(SCAN_ODB)
+
 # LANDING GATE
 .PHONY: ci
 ci:
