@@ -18,7 +18,7 @@ The block is **not signed off**. It is placed at full size, and the clock trees,
 | placed setup slack at ss, clk_adc / clk_pix / clk_cfg | within 5% of each period | +1.07 / +2.69 / +12.07 ns (func and capture alike, ideal clocks) | run P2 (`runs/p2_placement.rst`), 376d93a |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,094.42 x 1,933.92 um | run P2, 376d93a |
 | placed instances | about 35,000 | 46,092 (open) | run P2, 376d93a |
-| scan chains | 8, within 10% | 8, 719 to 720 flops | run P2, 376d93a |
+| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes | run P2, 376d93a; `make scan-shift`, d0c7fcd |
 | clock insertion, clk_adc and clk_pix | 3.5 ns at most | 5.10 to 6.30 ns / 4.91 to 6.13 ns (open) (stock trial tree) | run P2, 376d93a |
 | clock skew within a domain | 0.6 ns at most | 1.20 / 1.22 ns (open) (stock trial tree) | run P2, 376d93a |
 | setup and hold at ss and ff, three modes, routed | no negative slack | not run | |
@@ -37,7 +37,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 make ci
 ```
 
-This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks, checks that the test cases and the coefficient ROM equal their generators' output, runs the clock-controller and four-state reset simulations, checks the documents, takes the flow through global placement with its floorplan, scan and constraint checks, and runs sign-off's early check on the placed database. It prints `N passed, N failed`. Open items stand in `signoff/pending` with their figures.
+This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks, checks that the test cases and the coefficient ROM equal their generators' output, runs the clock-controller and four-state reset simulations, checks the documents, takes the flow through global placement with its floorplan, scan and constraint checks, shifts a pattern through all eight scan chains of the placed netlist, and runs sign-off's early check on the placed database. It prints `N passed, N failed`. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
