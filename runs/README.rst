@@ -36,7 +36,7 @@ out. Area is the standard-cell area without macros.
      - +1.07 / +2.69 / +12.07
      - 0
      - not judged
-     - global route ended with congestion
+     - 15 gcells over by one
      - not run
      - 38,293 synthesized, 46,092 placed
      - 293,152 synthesized

@@ -57,9 +57,29 @@ item for the clock-tree stage (DR-5).
 Global route
 ------------
 
-A trial global route of the placed database ran for 55 minutes and ended with
-``GRT-0115 Global routing finished with congestion``. The channel congestion
-map has not been read yet (DR-10). Detailed routing was not started.
+A trial global route of the trial-tree database (``global_route
+-allow_congestion``, four threads) ran for 55 minutes and ended with::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Its congestion report lists 15 gcells, each over by one track. Against the
+macro array (rows at y = 46.6, 529.6, 985.0 and 1,468.0 um, columns at
+x = 834.0 and 1,576.9 um, each macro 683.1 x 416.5 um) they fall in three
+places:
+
+- seven along the top edge of row 2 chroma (y = 1,400.7 um, x = 1,615 to
+  2,174 um), where its ``dout1`` pins face read channel B, and one along the
+  top edge of row 0 chroma (y = 462.3 um, x = 2,208 um);
+- six where the middle write channel (39 um between rows 1 and 2) meets the
+  vertical channel (x = 1,483 to 1,511 um), carrying write data, write
+  address pins and clk_adc leaves;
+- one at the west mouth of the middle write channel (x = 834.9 um).
+
+The read channels as built are 66.5 um and the middle write channel 39 um,
+narrower than the plan's 70 and 50 um. The overflow matches that: the
+narrow write channel and the chroma read edges are where the budget is
+tightest (DR-10). Detailed routing was not started, because the guide
+requires no overflow first.
 
 Not run
 -------
