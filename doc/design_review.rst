@@ -126,7 +126,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - open: global route finished with overflow
+     - open: 15 gcells over by one track (run P2), channels placed narrower than planned
    * - DR-11
      - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
        the address pins is met only by a ``clkinv_16`` within 30 um, so 144
