@@ -59,3 +59,7 @@ max = 3456
 [[goal]]
 figure = "bench_ntsc_line_cycles"
 max = 3432
+
+[[goal]]
+figure = "die_area_um2"
+max = 6291000
