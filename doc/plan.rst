@@ -315,7 +315,7 @@ descriptor push of line ``M``::
     backlog = ((S_M + n_M) - R) mod 4096
 
 If ``backlog > n_M + (n_M >> 1)``, the backlog flag is set. If
-``backlog <= n_M``, it is cleared. While the flag is set, the next line whose
+``backlog <= n_M + 5``, it is cleared. While the flag is set, the next line whose
 edge event has ``vertical = 1`` is dropped on purpose. It is not written, gets
 no descriptor, BLANKING_DROP_COUNT goes up by one and the flag clears. The
 first push after the drop belongs to the line that was open during it, whose
@@ -326,6 +326,36 @@ each push, so the flag stays clear. Vertical intervals are at most 313 lines
 apart, and a 50 ppm source gains 0.016 line in that time, so the deliberate
 drop always comes first. The overrun rule remains for faster sources. A line dropped
 on purpose is not written, so it can never also count as an overrun.
+
+The five words in the clear rule are what a drained reader still shows of line
+``M - 1`` when the flag is judged, two clk_adc cycles after the push. We derive
+them from the RTL with the built window of eight taps:
+
+- An idle reader has released line ``M - 1`` only up to its last fetch. The
+  rest is released when the descriptor of ``M`` reaches the reader, which is
+  after the judgement. The last beat's window starts at about
+  ``e_M - step - 3`` and ends seven samples later, while the line is stored to
+  the word that holds ``e_M + 8``. Five or six samples stay unfetched, which
+  is one or two words for every step below two samples a beat. Every stored
+  line has such a step, since 3,054 samples over 1,716 beats is 1.78. A wider
+  window only shortens this tail, and the early first fetch of a five-word
+  window changes only the start of a line.
+- A word fetched shortly before the push may not be counted yet. The release
+  count follows the fetch through four clk_pix registers (target, ready, count
+  and Gray code) and then takes up to four clk_adc periods: one of phase, one
+  in case the first synchronizer stage resolves to the old code, and one each
+  for the second stage and the binary register. While clk_adc is at least
+  as fast as clk_pix, this is at most eight clk_pix cycles, or four beats. The
+  fetch moves at most one word a beat, and with a step below two samples, at
+  most three words in four beats.
+
+A drained reader therefore shows at most ``n_M + 5``, and one that drained
+before the push by more than the crossing time shows ``n_M + 1`` or
+``n_M + 2``. A reader a line or more behind still holds all of line ``M - 1``,
+at least seven words, so it shows ``n_M + 7`` or more and never clears the
+flag. The standard enters only through the beat count, which the step bound
+covers, and the input mode does not enter the word counts, so the bound holds
+for both standards and both modes.
 
 Step
 ~~~~

@@ -39,6 +39,7 @@ module line_writer
   localparam logic [10:0] BEATS_PAL = 11'(PAL_BEATS);
   localparam logic [10:0] BEATS_NTSC = 11'(NTSC_BEATS);
   localparam logic [4:0] STEP_BITS = 5'd24;
+  localparam logic [10:0] DRAIN_WORDS = 11'd5;                // previous line's words a drained reader can still hold
 
   // DELAY LINE
 
@@ -542,13 +543,15 @@ module line_writer
 
   always_ff @(posedge clk) begin
     if (push_now) begin
-      backlog_low <= close_words;
+      backlog_low <= close_words + DRAIN_WORDS;
       backlog_high <= close_words + (close_words >> 1);
     end
     backlog_words <= write_count - release_count;
   end
 
   // The flag is judged two cycles after the push, once the write count holds the end of the pushed line.
+  // A drained reader never releases the last one or two words of the previous line before the next
+  // descriptor reaches it, and up to three more can still be crossing, so the clear allows five words.
   // The first push after a blanking drop belongs to the line that was open during the drop, whose
   // backlog does not yet show the dropped line, so it may clear the flag but not set it again.
   logic backlog_rearm_blocked;
