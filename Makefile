@@ -24,7 +24,7 @@ SDC_INPUTS := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS := design.json $(RTL) $(SDC_INPUTS) flow/config.mk flow/synth.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/wrappers.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/keepout.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl \
+PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/domain_sides.tcl flow/scan_stitch.tcl flow/resize.tcl \
   flow/detail_place.tcl flow/padding.tcl
 CTS_INPUTS := flow/cts.mk flow/wrappers.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/clock_trunk.tcl \
   flow/clock_tree.tcl flow/post_cts.tcl flow/shift_repair.tcl \

@@ -61,12 +61,14 @@ proc cell_area {cells} {
   return $area
 }
 
+source $::env(FLOW_DIR)/wrappers.tcl
+source $::env(FLOW_DIR)/domain_sides.tcl
+
 # CLOCK CONTROLLERS
 # Each controller, with every cell of its wrappers on the raw clock, goes
 # beside its clock pin, and so does the cfg clock mux. Left to the placer the
 # gates and the OR moved towards their thousands of sinks and cost more than
 # 2 ns of insertion.
-source $::env(FLOW_DIR)/wrappers.tcl
 foreach clock {clk_adc clk_pix clk_cfg} {
   set bterm [$block findBTerm $clock]
   set members [raw_clock_cells $block $clock]
@@ -132,5 +134,34 @@ dict for {channel registers} $channels {
   puts [format "Clusters: %d chroma write registers in the first %.0f um of the channel at %.2f um" \
     [llength $registers] [expr {double($length) / $dbu}] [expr {double($floor) / $dbu}]]
 }
+
+# READ DATA REGISTERS
+# The register behind each dout1 pin goes to the pin, just outside the read
+# edge. In run R9 the wire to one of them put 27.76 fF on its pin at ss,
+# against the macro's 27.56 fF limit.
+set read_registers 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    foreach term [[$iterm getNet] getITerms] {
+      set register [$term getInst]
+      if {![$term isInputSignal] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      if {$y - [$box yMin] > [$box yMax] - $y} {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      } else {
+        set y [expr {[$box yMin] - 2 * $dbu - [[$register getMaster] getHeight]}]
+      }
+      $register setLocation $x $y
+      incr read_registers
+    }
+  }
+}
+puts "Clusters: $read_registers read data registers at their dout1 pins"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
