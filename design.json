@@ -87,7 +87,7 @@
       "+test=reset_sweep +case=pal_long",
       "+test=register_port +case=pal_long",
       "+test=overrun +case=pal_long",
-      "+test=no_sync +case=no_sync_gap",
+      "+test=backlog_drain +case=gap_then_vertical",
       "+test=standard_change +case=pal_long",
       "+test=blanking_drop +case=vertical_interval"
     ]

@@ -28,7 +28,8 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        release count, the dropped line's slot reused at once and writing resumed
        at the next accepted edge. Each overrun costs one line.
      - ``+test=overrun`` (source 1% fast, reader held, several overruns),
-       ``+test=no_sync`` (no sync for over 150 us, then a normal signal)
+       ``+test=sources`` and ``+test=backlog_drain`` (no sync for 192 us,
+       then a normal signal)
      - passes (bench)
    * - DR-2
      - A 922-word line in a 2,048-word ring could start at any word, so nine
@@ -243,11 +244,17 @@ The analysis of the surviving mutants after RTL freeze found one more.
        reader that drains during a gap without sync leaves the flag set, and
        the next vertical interval drops a line that was not behind.
      - low
-     - None in the frozen RTL. A clear at ``n_M + 8`` would let a drained
-       backlog clear the flag.
-     - a scratch bench run with the reader held and then drained in the gap
-       of ``no_sync_gap``, which reads ADC_STATUS 0x0005 with the reader idle
-     - open
+     - The clear rule is ``backlog <= n_M + 5``. At the judgement a drained
+       reader shows at most five words of line ``M - 1``, one or two never
+       fetched and up to three whose release is still crossing, while a reader
+       a line behind shows at least seven (``plan.rst``, "Blanking-interval
+       drop").
+     - ``+test=backlog_drain`` on ``gap_then_vertical``: the reader is held
+       until the flag sets and drains in the gap before lock, ADC_STATUS is
+       read after the next push, and the vertical interval that follows must
+       lose no line
+     - passes (bench). The frozen RTL fails it, with ADC_STATUS 0x0004 after
+       the drain and the first line of the vertical interval dropped
 
 The ratio sweep runs the two clocks at non-integer ratios around nominal, as
 in "Lesson 10: asynchronous FIFO verification", section 3, "Stress test: random
@@ -258,14 +265,61 @@ bench run.
 Weaknesses of the bench
 -----------------------
 
-Runs of the bench with seeds other than the default found two faults in the
-bench itself, with the RTL behaving as ``interface.rst`` describes. Neither is
-fixed, and the default seed that sign-off uses passes.
+Runs of the bench at seeds 1 to 5 (``make bench-seeds``) found three faults in
+the bench itself, with the RTL behaving as ``interface.rst`` describes. All
+three are fixed in the bench, and every run now passes at seeds 1 to 5 and at
+the default seed that sign-off uses.
 
-- ``+test=register_port +seed=3``: the latency check takes the time one
-  clk_cfg cycle after the acknowledge and compares it with the bound for the
-  acknowledge. A cfg reset released 0.5 to 1 ns after a clk_cfg edge fails a
-  correct design.
-- ``+test=resets +seed=2``: a read posted just before a cfg reset, but not yet
-  presented, is not abandoned. It goes out during the reset, so the IDENT read
-  meant for the first cycle after the reset goes out late.
+- ``+test=register_port +seed=3``: the latency check took the time one
+  clk_cfg cycle after the acknowledge and compared it with the bound for the
+  acknowledge, so a cfg reset released 0.5 to 1 ns after a clk_cfg edge failed
+  a correct design. The check now takes the time at which the acknowledge is
+  seen.
+- ``+test=resets +seed=1`` and ``+seed=2``: a read posted just before a cfg
+  reset, but not yet presented, was not abandoned. It went out during the reset
+  and was taken as a new access after it, so the IDENT read meant for the
+  first cycle after the reset went out late. The master now abandons a posted
+  request when the cfg reset falls, as it does one already presented.
+- The reader hold expected exactly one more line to start when the hold was
+  written during a line, which holds only when the next line is queued before
+  the last beat of the line in progress. The bench now checks this against
+  ``queued.hex`` and stops with both lines named when it fails. In
+  ``+test=pal_workload`` the next line is pushed too close to that beat for the
+  check to pass, because the reader keeps up at nominal rates, so the first
+  hold of the workload runs is now written while the reader is idle, before the
+  first push.
+
+Some limits remain:
+
+- ``queued.hex`` gives a time by which a descriptor has certainly been pushed,
+  about 50 AFE samples after the push itself by the model's estimate. A hold
+  written during a line therefore has a checked outcome only when the source is
+  fast enough, or the reader far enough behind, for the next line to be queued
+  by then.
+- Sign-off accepts at most twelve bench runs. ``+test=backlog_drain`` took the
+  place of ``+test=no_sync``, and the ``no_sync_gap`` case now runs in
+  ``+test=sources``.
+- ``make bench-seeds`` builds the bench with Verilator as sign-off does, but
+  with its own functional models of the six kit cells in the RTL
+  (``tests/bench_seeds/cells.sv``). Under Verilator the bench fails with the
+  kit's UDP models of these cells.
+
+Sign-off's mutant check on the RTL with the DR-19 fix (patience 16) caught 27
+of 30 mutants and 17 of 20 control mutants. ``+test=backlog_drain`` catches
+mutant 111 (the clear condition of the backlog flag stuck at 0), which survived
+while the clear rule could not act. The equivalence proofs of mutants 0
+(``divide_steps`` not reset) and 12 (``total[24]`` of the clamp stuck at 0)
+stopped at their time limit with patience 4. With 8 the proof of mutant 0
+completes, and with 16 both do. Three survivors remain, and no new test was
+written for them:
+
+- Mutant 5 (bit 7 of ``broad_from_predicted``) acts only where a broad pulse
+  ends on the sample of a prediction. The specification leaves that order
+  open, and ``make_cases.py`` refuses such a case.
+- Mutant 14 (a first synchronizer stage of ``pix_cfg_running`` without reset)
+  lets the flag rise one clk_pix edge early after a reset. An earlier bounded
+  proof of the handshake found that this never reaches ``pix_capture`` or
+  ``pix_return``.
+- Mutant 17 (the pix controller's reset synchronizer bypassed) delays the pix
+  reset release only when ``scan_mode`` toggles during the reset, and the
+  specification does not fix that release time.

@@ -119,6 +119,18 @@ def no_sync_gap():
     return finish(PAL, COMPOSITE, lines, 0.91)
 
 
+# The gap lets a held reader drain before lock, and the vertical interval
+# after it shows whether the backlog flag was left set.
+def gap_then_vertical():
+    lines = schedule(PAL, 17, first=1212.12)
+    for number in (3, 4, 5):
+        blank(lines[number + 1])
+    vertical(lines, 16, 5, "equalizing")
+    vertical(lines, 21, 5, "broad")
+    vertical(lines, 26, 5, "equalizing")
+    return finish(PAL, COMPOSITE, lines, 0.19)
+
+
 # Line 4 is 3,054 samples long, short of the length limit, but it starts in
 # lane 2 and its last guard sample lands in a 1,025th word. Line 8 is kept
 # with 1,019 words. Its trailing edge's first guard sample is in lane 2 of
@@ -170,6 +182,12 @@ def gap_dropped(result):
     return reasons(result) == ["length"]
 
 
+def gap_then_field(result):
+    lines = kept(result)
+    vertical_lines = [number for number, line in enumerate(lines) if line.edge.vertical]
+    return gap_dropped(result) and vertical_lines != [] and vertical_lines[0] >= 4
+
+
 def both_limits(result):
     return reasons(result) == ["words", "length"] and any(long_tail_words(line) == 1012 for line in kept(result))
 
@@ -202,6 +220,8 @@ CASES = [
          head_switch, unlocked_after_eight),
     Case("no_sync_gap", "192 us without sync before lock, the line across the gap is dropped",
          no_sync_gap, gap_dropped),
+    Case("gap_then_vertical", "192 us without sync before lock, then a vertical interval while the PLL locks",
+         gap_then_vertical, gap_then_field),
     Case("long_lines", "lines near the slot size, two kept and two dropped (word count, length)",
          long_lines, both_limits),
 ]

@@ -1,8 +1,10 @@
 include = "signoff/bonham_llr.limits.toml"
 design = "design.json"
 
-# One flat level of 46,000 cells and eight SRAMs on a 6.3 mm2 die
-patience = 4
+# One flat level of 46,000 cells and eight SRAMs on a 6.3 mm2 die. Below 16
+# the equivalence proofs of two mutants (sync separator, interpolator clamp)
+# stop at their time limit and count as survivors.
+patience = 16
 
 # The flow's results; another folder is named with -D results=PATH
 [vars]

@@ -500,7 +500,7 @@ module bonham_llr_tb;
   end
 
   // Acknowledge bounds
-  function automatic void check_latency(logic [7:0] address, bit write, int cycles, realtime started);
+  function automatic void check_latency(logic [7:0] address, bit write, int cycles, realtime started, realtime acknowledged);
     int domain;
     realtime reference;
     realtime limit;
@@ -511,8 +511,8 @@ module bonham_llr_tb;
     if (domain == DOMAIN_CFG) begin
       reference = release_time[DOMAIN_CFG];
       if (started < reference + 3 * cfg_period) begin
-        if ($realtime > reference + (CFG_ACK_CYCLES + 4) * cfg_period)
-          error($sformatf("%s acknowledged %0.1f ns after the cfg reset ended", text, $realtime - reference));
+        if (acknowledged > reference + (CFG_ACK_CYCLES + 4) * cfg_period)
+          error($sformatf("%s acknowledged %0.1f ns after the cfg reset ended", text, acknowledged - reference));
       end
       else if (cycles != CFG_ACK_CYCLES) error($sformatf("%s acknowledged after %0d cycles, expected %0d", text, cycles, CFG_ACK_CYCLES));
       return;
@@ -521,7 +521,7 @@ module bonham_llr_tb;
     if (started < reference + RELOAD_LIMIT * cfg_period) begin
       limit = reference + (RELOAD_LIMIT + 1) * cfg_period;
       if (limit < started + (HANDSHAKE_LIMIT + 1) * cfg_period) limit = started + (HANDSHAKE_LIMIT + 1) * cfg_period;
-      if ($realtime > limit) error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, $realtime - reference));
+      if (acknowledged > limit) error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, acknowledged - reference));
     end
     else if (cycles > HANDSHAKE_LIMIT) error($sformatf("%s acknowledged after %0d cycles, limit %0d", text, cycles, HANDSHAKE_LIMIT));
   endfunction
@@ -533,6 +533,7 @@ module bonham_llr_tb;
   logic [15:0] command_data = 16'h0000;
   bit command_now = 0;
   bit command_checked = 0;
+  bit command_cancelled = 0;                      // a cfg reset fell before the request went out
   int command_compare = COMPARE_NONE;
   logic [15:0] command_mask = 16'h0000;
   logic [15:0] command_expected = 16'h0000;
@@ -544,6 +545,7 @@ module bonham_llr_tb;
   // A request is held until its acknowledge, then released at the edge where a registered master sees it.
   initial begin : register_master
     realtime started;
+    realtime acknowledged;
     int domain;
     forever begin
       wait (command_valid);
@@ -555,13 +557,17 @@ module bonham_llr_tb;
       result_completed = 0;
       result_data = 16'h0000;
       result_cycles = -1;
-      access_abort = 0;
-      cfg_write = command_write;
-      cfg_addr = command_address;
-      cfg_wdata = command_data;
-      cfg_req = 1'b1;
-      access_open = 1;
+      access_abort = command_cancelled;
+      command_cancelled = 0;
+      if (!access_abort) begin
+        cfg_write = command_write;
+        cfg_addr = command_address;
+        cfg_wdata = command_data;
+        cfg_req = 1'b1;
+        access_open = 1;
+      end
       started = $realtime;
+      acknowledged = 0;
       while (!result_completed && !access_abort) begin
         @(posedge register_clock);
         #(DRIVE_DELAY);
@@ -570,6 +576,7 @@ module bonham_llr_tb;
         else if (cfg_ack === 1'b1) begin
           result_completed = 1;
           result_data = cfg_rdata;
+          acknowledged = $realtime;
           if (domain != DOMAIN_CFG && in_reset[domain] && $realtime - assert_time[domain] > RESET_REACH * cfg_period)
             error($sformatf("access to %02h acknowledged %0.0f ns into a reset of its domain", command_address, $realtime - assert_time[domain]));
         end
@@ -587,7 +594,7 @@ module bonham_llr_tb;
       if (command_checked) begin
         if (!result_completed) error($sformatf("access to %02h was cut by a cfg reset", command_address));
         else begin
-          check_latency(command_address, command_write, result_cycles, started);
+          check_latency(command_address, command_write, result_cycles, started, acknowledged);
           if (command_write) model_write(command_address, command_data);
           compare_read();
         end
@@ -714,6 +721,7 @@ module bonham_llr_tb;
   int started_afe [LINE_DEPTH];
   realtime started_time [LINE_DEPTH];
   int started_cycle [LINE_DEPTH];
+  int finished_afe [LINE_DEPTH];
   int dropped_numbers[$];
 
   bit hold_span = 0;
@@ -942,6 +950,7 @@ module bonham_llr_tb;
     started_afe[line] = line_first_afe;
     started_time[line] = line_first_time;
     started_cycle[line] = line_first_cycle;
+    finished_afe[line] = afe_captured;
     last_line = line;
     expected_next = line + 1;
     lines_matched++;
@@ -1033,6 +1042,7 @@ module bonham_llr_tb;
         access_abort = 1;
         cfg_req = 1'b0;
       end
+      else if (command_valid) command_cancelled = 1;
       registers_to_defaults();
     end
     if (adc) begin
@@ -1129,8 +1139,12 @@ module bonham_llr_tb;
   endtask
 
   // READER HOLD
+  // A hold written during a line lets exactly one more line start only when the next line is queued before the last
+  // beat of the line in progress, so the case data must show it queued by then.
   task automatic hold_reader(input real hold_ns);
     int starts;
+    int matched;
+    int held;
     int released;
     bit active;
     logic [15:0] status;
@@ -1140,6 +1154,19 @@ module bonham_llr_tb;
     write_register(ADDR_READER_CONTROL, 16'h0001);
     active = active && line_open && lines_started == starts;
     starts = lines_started;
+    held = -1;
+    if (active) begin
+      matched = lines_matched;
+      wait (lines_matched > matched || !line_open);
+      if (lines_matched > matched) held = last_line;
+    end
+    if (held >= 0) begin
+      if (held + 1 >= expected_end)
+        abort($sformatf("hold written during %s, the last line of the case", line_text(held)));
+      if (line_queued(held + 1) > finished_afe[held])
+        abort($sformatf("hold written during %s needs the next line queued before its last beat (AFE %0d), but the case queues it by AFE %0d only",
+                        line_text(held), finished_afe[held], line_queued(held + 1)));
+    end
     wait_quiet(16, 4 * 1728 + 64);
     if (active ? lines_started - starts != 1 : lines_started - starts > 1)
       error($sformatf("%0d lines started after the hold was acknowledged during a line", lines_started - starts));
@@ -1229,8 +1256,10 @@ module bonham_llr_tb;
   endfunction
 
   // TESTS
-  // A hold of about a third of a line leaves the reader behind, so that later lines are queued before the line
-  // ahead of them ends, while the backlog stays under the blanking-drop level of half a line.
+  // The reader is held from the start until a third of a line after the first push, which leaves it behind, so that
+  // later lines are queued before the line ahead of them ends. The backlog stays under the blanking-drop level of half
+  // a line for the status checks. At these rates a hold written during a line meets the next push too closely for a
+  // known outcome, so this one is written while the reader is idle.
   task automatic test_workload(input string figure, input int parts_per_million);
     int slot;
     int overruns;
@@ -1238,9 +1267,9 @@ module bonham_llr_tb;
     slot = load_case(primary_case);
     set_adc_offset(parts_per_million);
     start_case(slot);
+    hold_reader((line_queued(case_line_first[slot]) - afe_captured) * adc_period + 0.35 * line_time(slot));
     wait_lines(3);
     check_adc_status();
-    hold_reader(0.35 * line_time(slot));
     wait_lines(4);
     check_pix_status();
     check_adc_status();
@@ -1307,8 +1336,8 @@ module bonham_llr_tb;
     int slot;
     int overruns;
     int blanking;
-    names = '{"missing_sync", "head_switch", "vertical_interval", "long_lines", "ntsc_svideo"};
-    ppm = '{20000, -20000, -3000, 3000, -3000};
+    names = '{"missing_sync", "head_switch", "vertical_interval", "long_lines", "ntsc_svideo", "no_sync_gap"};
+    ppm = '{20000, -20000, -3000, 3000, -3000, -3000};
     foreach (names[i]) begin
       slot = load_case(names[i]);
       set_adc_offset(ppm[i]);
@@ -1323,15 +1352,48 @@ module bonham_llr_tb;
     end
   endtask
 
-  task automatic test_no_sync();
+  // The reader is held from the start of the case until the backlog flag sets, and then drains the two lines ahead of
+  // the gap inside it. Once drained it is not behind, so the first push after the gap clears the flag and the
+  // vertical interval that follows costs no line.
+  task automatic test_backlog_drain();
     int slot;
+    int first;
     int overruns;
     int blanking;
+    int edge_after_gap;
+    logic [15:0] status;
     slot = load_case(primary_case);
-    set_adc_offset(-3000);
+    first = case_line_first[slot];
+    if (!case_gaps[slot])
+      abort($sformatf("case %s has no gap without sync for the reader to drain in", case_name[slot]));
+    drops_allowed = 1;
     start_case(slot);
+    write_register(ADDR_READER_CONTROL, 16'h0001);
+
+    // Flag set with two lines queued
+    wait_afe(line_queued(first + 1) + 300);
+    read_register(ADDR_ADC_STATUS, status);
+    if (status[2] !== 1'b1) error($sformatf("ADC_STATUS %04h with the reader held for two lines, expected the backlog flag", status));
+    if (lines_started != 0) error($sformatf("%0d lines started while the reader was held", lines_started));
+    write_register(ADDR_READER_CONTROL, 16'h0000);
+
+    // Drain inside the gap. A stored line is at most 3,054 samples, so the edge after the gap lies at least that far
+    // before the edge that ends the first line after it.
+    wait_lines(2);
+    edge_after_gap = line_edge_afe(first + 3) - 2 * 3054;
+    if (last_line != first + 1 || finished_afe[first + 1] >= edge_after_gap)
+      error($sformatf("the reader had not drained both lines by AFE %0d, the earliest edge after the gap", edge_after_gap));
+    note($sformatf("reader drained at AFE %0d, gap ends after AFE %0d", afe_captured, edge_after_gap));
+
+    // First push after the gap
+    wait_afe(line_queued(first + 2) + 300);
+    expect_register(ADDR_ADC_STATUS, 16'h0004, 16'h0000, "backlog flag after the reader drained in the gap");
+
     wait_case_end();
     check_drop_counts(overruns, blanking);
+    if (lines_dropped != 0 || blanking != 0 || overruns != 0)
+      error($sformatf("%0d lines lost, BLANKING_DROP_COUNT %0d and OVERRUN_COUNT %0d after a drained backlog, expected none",
+                      lines_dropped, blanking, overruns));
   endtask
 
   // Holds long enough to make the writer catch the reader, with clk_adc 1% fast. The adc reset between the two
@@ -2156,7 +2218,7 @@ module bonham_llr_tb;
       "reset_sweep": test_reset_sweep();
       "register_port": test_register_port();
       "overrun": test_overrun();
-      "no_sync": test_no_sync();
+      "backlog_drain": test_backlog_drain();
       "standard_change": test_standard_change();
       "blanking_drop": test_blanking_drop();
       default: abort($sformatf("unknown test %s", test_name));
