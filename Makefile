@@ -130,8 +130,14 @@ $(FLOW_BUILD)/cts_trial.odb: $(RESULTS)/3_place.odb $(FLOW_BUILD)/cts_trial.hash
 # Each view is written in an openroad session of its own. A timing model
 # loads one corner only, since with two loaded the fast model takes the slow
 # corner's delays. The SDC views are the mode SDCs as read with the tree built.
+# The final database and GDS are named here by their full paths, which makes
+# them plain files and not the targets of the stage rules, so building the
+# views never starts a flow stage. make signoff builds the GDS first.
 HANDOFF := $(FLOW_BUILD)/handoff
 FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
+HANDOFF_ODB = $(abspath $(FINAL_ODB))
+HANDOFF_GDS = $(abspath $(FINAL_GDS))
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 MODES := func shift capture
 CORNER_NAMES := slow fast
@@ -140,32 +146,71 @@ HANDOFF_FILES := $(HANDOFF)/bonham_llr.gds $(HANDOFF)/bonham_llr.lef $(HANDOFF)/
   $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).spef $(HANDOFF)/bonham_llr_$(corner).lib) \
   $(foreach mode,$(MODES),$(HANDOFF)/bonham_llr_$(mode).sdc)
 
-.PHONY: views clock-report signoff
+.PHONY: views handoff clock-report signoff
+.NOTPARALLEL: signoff
 views: $(HANDOFF_FILES)
 
 $(FLOW_BUILD)/views.hash: INPUTS = scripts/write_views.tcl $(SDC_INPUTS)
 
-$(HANDOFF)/bonham_llr.gds: $(RESULTS)/6_final.gds
+# The flow's GDS already holds the SRAM layouts, merged from the kit.
+$(HANDOFF)/bonham_llr.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bonham_llr.lef: $(FINAL_ODB) $(FLOW_BUILD)/views.hash
+$(HANDOFF)/bonham_llr.lef: $(HANDOFF_ODB) $(FLOW_BUILD)/views.hash
 	@mkdir -p $(@D)
 	ODB=$< VIEW=lef OUT=$@ $(VIEW_TOOL)
 
-$(HANDOFF)/bonham_llr.v: $(FINAL_ODB) $(FLOW_BUILD)/views.hash
+$(HANDOFF)/bonham_llr.v: $(HANDOFF_ODB) $(FLOW_BUILD)/views.hash
 	@mkdir -p $(@D)
 	ODB=$< VIEW=netlist OUT=$@ $(VIEW_TOOL)
 
-$(HANDOFF)/bonham_llr_%.spef: $(FINAL_ODB) $(FLOW_BUILD)/views.hash
+$(HANDOFF)/bonham_llr_%.spef: $(HANDOFF_ODB) $(FLOW_BUILD)/views.hash
 	@mkdir -p $(@D)
 	ODB=$< VIEW=spef CORNER=$* OUT=$@ $(VIEW_TOOL)
 
 $(HANDOFF)/bonham_llr_%.lib: $(HANDOFF)/bonham_llr_%.spef $(SRAM_VIEWS)
-	ODB=$(FINAL_ODB) VIEW=lib CORNER=$* SPEF=$< SRAM_LIB=$(SRAM_LIB) OUT=$@ $(VIEW_TOOL)
+	ODB=$(HANDOFF_ODB) VIEW=lib CORNER=$* SPEF=$< SRAM_LIB=$(SRAM_LIB) OUT=$@ $(VIEW_TOOL)
 
 $(HANDOFF)/bonham_llr_%.sdc: $(HANDOFF)/bonham_llr_slow.spef $(SRAM_VIEWS)
-	ODB=$(FINAL_ODB) VIEW=sdc MODE=$* SPEF=$< SRAM_LIB=$(SRAM_LIB) OUT=$@ $(VIEW_TOOL)
+	ODB=$(HANDOFF_ODB) VIEW=sdc MODE=$* SPEF=$< SRAM_LIB=$(SRAM_LIB) OUT=$@ $(VIEW_TOOL)
+
+# READ-BACK
+# Each view is read by the tool that consumes it: the GDS by KLayout, the
+# abstract and each timing model by OpenROAD in a one-instance top, and the
+# netlist, parasitics and constraints by OpenSTA in every mode at both
+# corners. A log is kept only when its check passes. The SDC views name the
+# SRAM by the kit's library name, so both corners read the kit-named copy.
+READBACK := $(HANDOFF)/readback
+PYTHON_EXE ?= python3
+TIMING_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNER_NAMES),$(READBACK)/timing_$(mode)_$(corner).log))
+READBACK_LOGS := $(READBACK)/gds.log $(foreach corner,$(CORNER_NAMES),$(READBACK)/abstract_$(corner).log) \
+  $(TIMING_CHECKS)
+
+handoff: $(READBACK_LOGS)
+
+$(READBACK)/gds.log: $(HANDOFF)/bonham_llr.gds $(HANDOFF)/bonham_llr.v scripts/check_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON_EXE) scripts/check_gds.py $< $(HANDOFF)/bonham_llr.v 2>&1 | tee $@.new
+	mv $@.new $@
+
+$(READBACK)/abstract_%.log: $(HANDOFF)/bonham_llr.lef $(HANDOFF)/bonham_llr_%.lib scripts/check_views.tcl \
+  tests/handoff/decoder_top.v
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK=abstract CORNER=$* HANDOFF=$(HANDOFF) \
+	  openroad -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $@.new
+	mv $@.new $@
+
+$(TIMING_CHECKS): $(READBACK)/timing_%.log: $(HANDOFF)/bonham_llr.v \
+  $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).spef) \
+  $(foreach mode,$(MODES),$(HANDOFF)/bonham_llr_$(mode).sdc) $(SRAM_VIEWS) scripts/check_views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK=timing MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF=$(HANDOFF) \
+	  SRAM_LIB=$(SRAM_LIB) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_views.tcl 2>&1 | tee $@.new
+	mv $@.new $@
 
 # OWN CLOCK REPORT
 # Insertion and skew per domain on the routed layout, one session for each
@@ -187,11 +232,13 @@ clock-report: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).s
 # the design's own checks on the routed layout, and then the sign-off command,
 # whose figures go to runs/signoff.csv. Every part runs even when an earlier
 # one fails.
-signoff: views
+signoff: gds handoff
 	status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory controller-routed || status=1; \
+	$(MAKE) --no-print-directory bench-seeds || status=1; \
 	signoff run signoff/bonham_llr.toml -j $(NUM_CORES) --record || status=1; \
 	exit $$status
 
@@ -228,6 +275,65 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: scan-shift
 scan-shift:
 	tests/scan_shift/run $(SCAN_ODB)
+
+# ROUTED CONTROLLER SIMULATION
+# The clock controllers and the trees to the macro clock pins as routed in
+# FINAL_ODB, with delays from its extracted parasitics, at each corner.
+.PHONY: controller-routed
+controller-routed:
+	status=0; \
+	for corner in $(CORNER_NAMES); do \
+	  THREADS=$(NUM_CORES) tests/controller_routed/run $(FINAL_ODB) $$corner || status=1; \
+	done; \
+	exit $$status
+
+# BENCH SEEDS
+# Every bench run of design.json at seeds 1 to BENCH_SEEDS. CI keeps the
+# default seed.
+BENCH_SEEDS ?= 5
+
+.PHONY: bench-seeds
+bench-seeds:
+	SEEDS=$(BENCH_SEEDS) JOBS=$(NUM_CORES) tests/bench_seeds/run
+
+# ECO
+# A change on a routed database (ECO_ODB): hold in each mode, and slew and
+# capacitance on signal nets, repaired on extracted parasitics and routed
+# again incrementally. Each mode has an openroad session of its own, and the
+# parasitics are extracted again only after a session that changed the
+# design. The last database becomes the variant's 6_1_fill.odb, from which
+# the flow's own final report and GDS steps run. The netlist and SDC are
+# copied from beside ECO_ODB. Every input is a plain file, so no flow stage
+# is rebuilt.
+ECO_ODB ?= $(FINAL_ODB)
+ECO_VARIANT ?= eco
+ECO_MODES ?= shift capture func
+ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/$(ECO_VARIANT)
+
+.PHONY: eco
+eco: $(SRAM_VIEWS)
+	@test -f $(ECO_ODB) || { echo "eco: $(ECO_ODB) not found"; exit 1; }
+	@test "$(abspath $(dir $(ECO_ODB)))" != "$(abspath $(ECO_RESULTS))" || { echo "eco: ECO_ODB lies in the ECO variant"; exit 1; }
+	@mkdir -p $(ECO_RESULTS)
+	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	input=$(abspath $(ECO_ODB)); extracted=; \
+	for mode in $(ECO_MODES); do \
+	  if [ "$$extracted" != "$$input" ]; then \
+	    spef=$(abspath $(ECO_RESULTS))/$$(basename $$input .odb); \
+	    for corner in $(CORNER_NAMES); do \
+	      ODB=$$input VIEW=spef CORNER=$$corner OUT=$${spef}_$$corner.spef $(VIEW_TOOL) || exit 1; \
+	    done; \
+	    extracted=$$input; \
+	  fi; \
+	  output=$(abspath $(ECO_RESULTS))/eco_$$mode.odb; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode \
+	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef || exit 1; \
+	  if [ -f $$output ]; then input=$$output; fi; \
+	done; \
+	cp $$input $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # LANDING GATE
 .PHONY: ci

@@ -589,6 +589,56 @@ one for the enable flop, half for the gate latch). A capture pair ends at most
 six periods after its trigger (three for the synchronizer, two pulses, one to
 close).
 
+Runt and merged pulses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A runt or merged pulse is defined by the phases seen at the controller outputs
+and at the macro clock pins, where the tree has already changed them. We assume
+that every clock reaches its pin with a duty cycle between 45% and 55%, so a
+source phase lasts at least 0.45 T. The tree then lengthens a high phase by its
+fall latency less its rise latency from the clock pin, and shortens the next low
+phase by the same amount, or the reverse when that difference is negative. We
+call the size of the difference the distortion, and we allow 0.5 ns of it at
+every checked pin, at both corners and on both legs of a controller.
+
+The shortest legal phase at a checked pin is therefore 0.45 T - 0.5 ns, and the
+longest legal high phase is 0.55 T + 0.5 ns, with T the period of the clock
+that drives the pulse.
+
+==========  ===========  =====================  ==========================
+clock       period (ns)  shortest phase (ns)    longest high phase (ns)
+==========  ===========  =====================  ==========================
+clk_adc     11.574       4.708                  6.866
+clk_pix     18.518       7.833                  10.685
+scan_clk    40.0         17.500                 22.500
+==========  ===========  =====================  ==========================
+
+- A high phase shorter than the functional clock's shortest phase is a runt.
+- A high phase that lies in neither its functional clock's range nor
+  scan_clk's is a merged pulse.
+- A low phase between two pulses must last at least the longer of their two
+  shortest phases, so a low phase inside a shift burst is a runt below 17.5 ns.
+
+The distortion is read from the timer with the corner's extracted parasitics,
+on the late paths from each clock pin. On the routed run R9 it is at most
+0.41 ns at ss and 0.21 ns at ff, both at the ``clk0`` pin of
+``u_macro_r1_chroma`` on clk_adc. The functional legs lengthen the high phase
+by 0.23 to 0.41 ns at ss, of which the controller's gate and OR give 0.23 ns.
+The scan legs change it by -0.02 to +0.16 ns. The 0.5 ns allowance rounds the
+ss figure up, and ``tests/controller_routed`` fails when the timer gives more
+at any checked pin. At the macro pins the last stage is timed with the SRAM's
+typical pin capacitance at both corners, so those figures are estimates.
+
+That test simulates the cells that drive the two controller outputs and all
+sixteen macro clock pins, cut by script from the routed netlist, with delays
+that OpenSTA writes from the extracted parasitics at ss and at ff. It runs the
+RTL test's program and phase offsets, with one more step that enters scan with
+clk_adc stopped, once with every clock at 45% duty and once at 55%. Besides the
+phase limits above, each pulse must follow its source edge by the same latency
+(within 5 ps) as every other pulse of its kind at that pin, and each capture
+trigger must give exactly two functional pulses one period apart (within
+2 ps).
+
 Scan
 ~~~~
 

@@ -36,31 +36,86 @@ set start [clock milliseconds]
 read_db $::env(ODB)
 
 # ABSTRACT
-# The writer obstructs every layer that holds a shape, met5 over the supply
-# pins included, and has no choice of layers. Its obstructions are cut down to
-# met1 to met4, so the top reaches the met5 straps, which are the supply pins.
+# The writer obstructs the whole outline on every layer that holds a shape and
+# has no choice of layers. Its obstructions are replaced by the outline on the
+# used layers among met1 to met4, less the block's own routing obstructions
+# (the fuse-bank keep-out on met1 to met3). The top can then route through the
+# keep-out and reach the met5 straps, which are the supply pins.
+proc subtract_box {boxes hole} {
+  lassign $hole hole_x_min hole_y_min hole_x_max hole_y_max
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$hole_x_min >= $x_max || $hole_x_max <= $x_min || $hole_y_min >= $y_max || $hole_y_max <= $y_min} {
+      lappend pieces $box
+      continue
+    }
+    set low [expr {max($y_min, $hole_y_min)}]
+    set high [expr {min($y_max, $hole_y_max)}]
+    if {$hole_y_min > $y_min} {
+      lappend pieces [list $x_min $y_min $x_max $hole_y_min]
+    }
+    if {$hole_y_max < $y_max} {
+      lappend pieces [list $x_min $hole_y_max $x_max $y_max]
+    }
+    if {$hole_x_min > $x_min} {
+      lappend pieces [list $x_min $low $hole_x_min $high]
+    }
+    if {$hole_x_max < $x_max} {
+      lappend pieces [list $hole_x_max $low $x_max $high]
+    }
+  }
+  return $pieces
+}
+
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT).full
   set full [open $::env(OUT).full]
-  set abstract [open $::env(OUT) w]
-  set obstruction 0
-  set kept 1
-  while {[gets $full line] >= 0} {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set obstruction 1
-    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
-      set obstruction 0
-      set kept 1
-    } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set kept [expr {$layer in {met1 met2 met3 met4}}]
-    }
-    if {$kept} {
-      puts $abstract $line
+  set text [split [read $full] "\n"]
+  close $full
+  file delete $::env(OUT).full
+
+  set obs_start [lsearch -regexp $text {^\s*OBS\s*$}]
+  if {$obs_start < 0} {
+    error "write views: the abstract has no obstructions"
+  }
+  set obs_end [lsearch -start $obs_start -regexp $text {^\s*END\s*$}]
+  set used {}
+  foreach line [lrange $text $obs_start $obs_end] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $layer in {met1 met2 met3 met4}} {
+      lappend used $layer
     }
   }
-  close $full
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set obstructions {}
+  foreach layer {met1 met2 met3 met4} {
+    if {$layer ni $used} {
+      continue
+    }
+    set boxes [list $outline]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer} {
+        set boxes [subtract_box $boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+    lappend obstructions "    LAYER $layer ;"
+    foreach box $boxes {
+      set microns {}
+      foreach value $box {
+        lappend microns [format %.3f [expr {double($value) / $dbu}]]
+      }
+      lappend obstructions "      RECT  [join $microns] ;"
+    }
+  }
+
+  set abstract [open $::env(OUT) w]
+  puts -nonewline $abstract [join [concat [lrange $text 0 $obs_start] $obstructions [lrange $text $obs_end end]] "\n"]
   close $abstract
-  file delete $::env(OUT).full
 }
 
 # NETLIST
@@ -110,7 +165,29 @@ if {$view eq "lib"} {
   } else {
     read_spef $::env(SPEF)
   }
-  write_timing_model -library_name bonham_llr_$::env(CORNER) -cell_name bonham_llr $::env(OUT)
+  write_timing_model -library_name bonham_llr_$::env(CORNER) -cell_name bonham_llr $::env(OUT).model
+
+  # The model lists the supply pins as data inputs, which a top would have to
+  # drive. They are rewritten as supply pins at the library's voltage.
+  set model [open $::env(OUT).model]
+  set text [read $model]
+  close $model
+  file delete $::env(OUT).model
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "write views: the timing model has no nominal voltage"
+  }
+  set maps "  voltage_map (VPWR, $voltage);\n  voltage_map (VGND, 0.0);\n"
+  regsub {(nom_voltage\s*:[^\n]*\n)} $text "\\1$maps" text
+  foreach {name type} {VPWR primary_power VGND primary_ground} {
+    set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set supply "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : $name;\n    }"
+    if {[regsub $pattern $text $supply text] != 1} {
+      error "write views: the timing model has no data pin $name to make a supply pin"
+    }
+  }
+  set library [open $::env(OUT) w]
+  puts -nonewline $library $text
+  close $library
 }
 
 # CONSTRAINTS

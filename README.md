@@ -47,7 +47,9 @@ This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, 
 make signoff
 ```
 
-This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change), writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode), runs the design's own clock report in every mode and corner, the floorplan check and the scan shift simulation on the routed layout, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`.
+This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change), writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check and the scan shift simulation on the routed layout, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`.
+
+`make handoff` does the views and their read-back alone, from the routed database and GDS of an existing run, and never starts a flow stage. `FINAL_ODB`, `RESULTS` and `HANDOFF` point it at another run and folder, and the read-back logs go to `readback/` in that folder.
 
 ## Layout of the repository
 
