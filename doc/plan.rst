@@ -760,8 +760,10 @@ W2           1,906.2     50           write channel, row 3 write edge
 ===========  ==========  ===========  ===============================================
 
 Heights are in um from the core's bottom edge. The bands fill 1,956.2 of the
-core's 1,956.4 um. The flow moves each macro so that its top edge lies 0.8 um
-above a multiple of 6.9 um, which shifts a channel edge by less than 3.5 um. The
+core's 1,956.4 um. The flow moves each macro so that its top edge lies 1.25 um
+above a multiple of 6.9 um, which shifts a channel edge by less than 3.5 um.
+The global router's cells are 6.9 um high, and at this offset the met4 pins of
+both edges, 1.06 um deep, lie wholly in the cell outside the macro. The
 track budget below keeps room for that.
 
 Every macro pin sits on one of four edges.

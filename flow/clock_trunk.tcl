@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set ::trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ::trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set stage_length [expr {750 * $dbu}]
-set quadrant_loads 4
+set quadrant_loads 3
+set far_loads 2
+set repeat_distance [expr {700 * $dbu}]
 set tap_sinks 100
 set tap_span [expr {300 * $dbu}]
 set single_join [expr {100 * $dbu}]
@@ -153,12 +155,24 @@ foreach clock {clk_adc clk_pix} {
   lassign $middle x1 y1
   set trunk_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set stages [expr {2 * max(1, int(ceil(double($trunk_length) / $stage_length / 2)))}]
+  # The last inverter stands at the trunk's end, and two of them in parallel
+  # share the quadrant buffers there. In runs R6 to R9 one inverter halfway
+  # along drove every quadrant buffer through 0.98 pF with 0.91 ns of slew.
   set net $root_net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
+    set fraction [expr {double($stage) / ($stages - 1)}]
     set last_point [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
-    set net [add_buffer $::trunk_inverter $net $last_point "${clock}_trunk_$stage"]
-    lappend trunk_inverters [$block findInst "${clock}_trunk_${stage}_driver"]
+    if {$stage < $stages - 1} {
+      set net [add_buffer $::trunk_inverter $net $last_point "${clock}_trunk_$stage"]
+      lappend trunk_inverters [$block findInst "${clock}_trunk_${stage}_driver"]
+    } else {
+      set ends {}
+      foreach half {0 1} {
+        lappend ends [add_buffer $::trunk_inverter $net $last_point "${clock}_trunk_${stage}_$half"]
+        lappend trunk_inverters [$block findInst "${clock}_trunk_${stage}_${half}_driver"]
+      }
+      set net [lindex $ends 0]
+    }
   }
 
   # QUADRANTS AND TAPS
@@ -182,6 +196,7 @@ foreach clock {clk_adc clk_pix} {
   }
 
   set quadrant_nets 0
+  set repeaters 0
   set tap_count 0
   foreach quadrant [lsort [array names quadrants]] {
     # Taps and lone sinks
@@ -211,22 +226,53 @@ foreach clock {clk_adc clk_pix} {
         lset taps [lindex $nearest 1] end+1 $single
       }
     }
-    # Quadrant and tap buffers
-    # Each tap buffer stands in the middle of its tap, and the quadrant nets
-    # reach them. With the tap buffers at the quadrant's centre, more than 100
-    # tap wires ran out of four points in the channels in run R3. A quadrant
-    # buffer drives four taps, since in run R6 one with six far taps drove
-    # 0.87 pF with 1.26 ns of slew at ss, and its taps arrived 1.1 ns late.
-    # A cross buffer that took the trunk's end round the array to feed the
-    # far taps there hung 0.88 pF on the trunk's last inverter in run R8 and
-    # put clk_adc's far macros at 5.19 ns.
-    # A tree of branch buffers from the trunk's end to the middle of each
-    # group of taps took two to five more levels of 0.3 to 1.0 ns each.
-    set nets [expr {int(ceil(double([llength $taps]) / $quadrant_loads))}]
-    for {set index 0} {$index < $nets} {incr index} {
-      set quadrant_net [add_buffer $::trunk_buffer $net $middle "${clock}_quadrant_$quadrant_nets"]
+    # Quadrant, repeater and tap buffers
+    # Each tap buffer stands in the middle of its tap, and quadrant buffers at
+    # the trunk's end reach them. With the tap buffers at the quadrant's
+    # centre, more than 100 tap wires ran out of four points in the channels
+    # in run R3. Each quadrant buffer drives one repeater, which drives three
+    # taps, or two taps more than 700 um from the trunk's end. The repeater
+    # stands among its taps, or halfway to them when they are that far, so
+    # every path has the same stages and no wire carries more than about
+    # 700 um to the next buffer. In
+    # runs R6 to R9 quadrant buffers drove up to six taps up to a millimetre
+    # away on single wires, up to 0.87 pF with 1.27 ns of slew at ss. A tree
+    # of branch buffers that cut the taps into equal slices (trial T1) made
+    # each path two stages of 0.4 to 0.8 ns, and ended 0.8 ns later.
+    set near {}
+    set far {}
+    foreach tap $taps {
+      set tap_x [expr {round([tcl::mathop::+ {*}[lmap point $tap {lindex $point 1}]] / double([llength $tap]))}]
+      set tap_y [expr {round([tcl::mathop::+ {*}[lmap point $tap {lindex $point 2}]] / double([llength $tap]))}]
+      if {abs($tap_x - [lindex $middle 0]) + abs($tap_y - [lindex $middle 1]) > $repeat_distance} {
+        lappend far $tap
+      } else {
+        lappend near $tap
+      }
+    }
+    set groups {}
+    foreach {list size} [list $near $quadrant_loads $far $far_loads] {
+      set count [expr {int(ceil(double([llength $list]) / $size))}]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend groups [lrange $list [expr {$index * [llength $list] / $count}] [expr {($index + 1) * [llength $list] / $count - 1}]]
+      }
+    }
+    foreach group $groups {
+      set quadrant_net [add_buffer $::trunk_buffer [lindex $ends [expr {$quadrant_nets % 2}]] $middle "${clock}_quadrant_$quadrant_nets"]
+      set group_points [concat {*}$group]
+      set group_x [expr {round([tcl::mathop::+ {*}[lmap point $group_points {lindex $point 1}]] / double([llength $group_points]))}]
+      set group_y [expr {round([tcl::mathop::+ {*}[lmap point $group_points {lindex $point 2}]] / double([llength $group_points]))}]
+      set reach [expr {abs($group_x - [lindex $middle 0]) + abs($group_y - [lindex $middle 1])}]
+      if {$reach > $repeat_distance} {
+        set repeater_point [list [expr {([lindex $middle 0] + $group_x) / 2}] [expr {([lindex $middle 1] + $group_y) / 2}]]
+      } else {
+        set repeater_point [list $group_x $group_y]
+      }
+      set quadrant_net [add_buffer $::trunk_buffer $quadrant_net $repeater_point "${clock}_repeater_$quadrant_nets"]
+      lappend tap_buffers [$block findInst "${clock}_repeater_${quadrant_nets}_driver"]
+      incr repeaters
       incr quadrant_nets
-      foreach tap [lrange $taps [expr {$index * [llength $taps] / $nets}] [expr {($index + 1) * [llength $taps] / $nets - 1}]] {
+      foreach tap $group {
         set tap_xs [lmap point $tap {lindex $point 1}]
         set tap_ys [lmap point $tap {lindex $point 2}]
         set tap_point [list [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$tap_xs]) / 2}] \
@@ -256,10 +302,10 @@ foreach clock {clk_adc clk_pix} {
     lappend ::trunk_tree_nets($clock) [[[[$iterm getInst] findITerm GCLK] getNet] getName]
   }
 
-  puts [format "Clock trunk: %s from %s, %d sinks with %d clock gates in a box of %.0f x %.0f um, trunk %.0f um in %d inverters, %d quadrant nets, %d taps" \
+  puts [format "Clock trunk: %s from %s, %d sinks with %d clock gates in a box of %.0f x %.0f um, trunk %.0f um in %d stages, %d quadrant nets, %d repeaters, %d taps" \
     $clock [$root getName] [llength $points] [llength $gates] \
     [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [expr {double($trunk_length) / $dbu}] \
-    $stages $quadrant_nets $tap_count]
+    $stages $quadrant_nets $repeaters $tap_count]
 }
 
 # OTHER CLOCKS

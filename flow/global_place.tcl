@@ -135,33 +135,30 @@ dict for {channel registers} $channels {
     [llength $registers] [expr {double($length) / $dbu}] [expr {double($floor) / $dbu}]]
 }
 
-# READ DATA REGISTERS
-# The register behind each dout1 pin goes to the pin, just outside the read
-# edge. In run R9 the wire to one of them put 27.76 fF on its pin at ss,
-# against the macro's 27.56 fF limit.
-set read_registers 0
+# READ DATA SELECT
+# Each cell that a dout1 pin drives, the even and odd word select of a read
+# channel, goes to the mean of the dout1 pins on its inputs, which lies in the
+# channel between the two facing read edges. In run R9 the wire to one of
+# them put 27.76 fF on its pin at ss, against the macro's 27.56 fF limit.
+array unset read_pins
 foreach inst $macros {
-  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    foreach term [[$iterm getNet] getITerms] {
-      set register [$term getInst]
-      if {![$term isInputSignal] || ![[$register getMaster] isSequential]} {
-        continue
+    if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend read_pins([$term getInst]) [list $x $y]
+        }
       }
-      if {$y - [$box yMin] > [$box yMax] - $y} {
-        set y [expr {[$box yMax] + 2 * $dbu}]
-      } else {
-        set y [expr {[$box yMin] - 2 * $dbu - [[$register getMaster] getHeight]}]
-      }
-      $register setLocation $x $y
-      incr read_registers
     }
   }
 }
-puts "Clusters: $read_registers read data registers at their dout1 pins"
+foreach load [array names read_pins] {
+  set points $read_pins($load)
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  $load setLocation $x $y
+}
+puts "Clusters: [array size read_pins] read data selects between their dout1 pins"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

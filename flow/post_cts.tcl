@@ -37,6 +37,28 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk -location [b
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_mode -location [beside_pin $block scan_mode] \
   -buffer_name scan_mode_port_buffer
 
+# SCAN OUTPUTS
+# The chains are stitched after the flow buffers its ports, so each scan_out
+# pin met the last register of its chain only through a long wire, with
+# 1.16 ns of slew at ss in run R9. A buf_4 beside each pin drives it.
+foreach port [get_ports scan_out*] {
+  set name [get_name $port]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[[$block findBTerm $name] getNet] getName] \
+    -location [beside_pin $block $name] -buffer_name scan_out_port_buffer
+}
+
+# SCAN INPUTS
+# Each scan_in pin fed the first register of its chain through wire alone,
+# and in run R9 scan_in[3] missed hold in shift by 0.053 ns at ff after
+# routing, short of the margin that the tree stage's repair had left. A
+# delay cell beside each pin holds the data for about 0.3 ns at ff, against
+# more than 6 ns of setup slack on these paths at ss.
+foreach port [get_ports scan_in*] {
+  set name [get_name $port]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [[[$block findBTerm $name] getNet] getName] \
+    -location [beside_pin $block $name] -buffer_name scan_in_port_delay
+}
+
 # ELECTRICAL REPAIR
 # Slew and capacitance are repaired with a 20% margin, since the routed nets
 # of run R6 ended up to 10% above the estimate.

@@ -17,6 +17,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # DETAILED ROUTE
-# One round of antenna repair left 79 nets over in run R6, so up to three
-# rounds run.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# One round of antenna repair left 79 nets over in run R6, and three rounds
+# left 513, 60, 25 and then 7 in run R9, so up to five rounds run.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
