@@ -297,17 +297,20 @@ bench-seeds:
 	SEEDS=$(BENCH_SEEDS) JOBS=$(NUM_CORES) tests/bench_seeds/run
 
 # ECO
-# A change on a routed database (ECO_ODB): hold in each mode, and slew and
-# capacitance on signal nets, repaired on extracted parasitics and routed
-# again incrementally. Each mode has an openroad session of its own, and the
-# parasitics are extracted again only after a session that changed the
-# design. The last database becomes the variant's 6_1_fill.odb, from which
-# the flow's own final report and GDS steps run. The netlist and SDC are
-# copied from beside ECO_ODB. Every input is a plain file, so no flow stage
-# is rebuilt.
+# A change on a routed database (ECO_ODB): slew and capacitance on signal
+# nets, and hold, repaired on extracted parasitics and routed again
+# incrementally. Each step names a mode and a corner and has an openroad
+# session of its own, as sign-off times one corner at a time. A corner's
+# parasitics are extracted again only after a step that changed the design.
+# The last database becomes the variant's 6_1_fill.odb, from which the flow's
+# own final report and GDS steps run. The netlist and SDC are copied from
+# beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
 ECO_ODB ?= $(FINAL_ODB)
 ECO_VARIANT ?= eco
-ECO_MODES ?= shift capture func
+# A slow step (func:slow) also repairs slew and capacitance. In run E2 that
+# repair sized its new buffers without wire parasitics and broke setup, so
+# the default steps repair hold only.
+ECO_STEPS ?= shift:fast capture:fast func:fast
 ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/$(ECO_VARIANT)
 
 .PHONY: eco
@@ -315,25 +318,24 @@ eco: $(SRAM_VIEWS)
 	@test -f $(ECO_ODB) || { echo "eco: $(ECO_ODB) not found"; exit 1; }
 	@test "$(abspath $(dir $(ECO_ODB)))" != "$(abspath $(ECO_RESULTS))" || { echo "eco: ECO_ODB lies in the ECO variant"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/eco_*.odb
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	input=$(abspath $(ECO_ODB)); extracted=; \
-	for mode in $(ECO_MODES); do \
-	  if [ "$$extracted" != "$$input" ]; then \
-	    spef=$(abspath $(ECO_RESULTS))/$$(basename $$input .odb); \
-	    for corner in $(CORNER_NAMES); do \
-	      ODB=$$input VIEW=spef CORNER=$$corner OUT=$${spef}_$$corner.spef $(VIEW_TOOL) || exit 1; \
-	    done; \
-	    extracted=$$input; \
+	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc
+	input=$(abspath $(ECO_ODB)); \
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; \
+	  spef=$(abspath $(ECO_RESULTS))/$$(basename $$input .odb)_$$corner.spef; \
+	  if [ ! -f $$spef ]; then \
+	    ODB=$$input VIEW=spef CORNER=$$corner OUT=$$spef $(VIEW_TOOL) || exit 1; \
 	  fi; \
-	  output=$(abspath $(ECO_RESULTS))/eco_$$mode.odb; \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode \
-	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef || exit 1; \
+	  output=$(abspath $(ECO_RESULTS))/eco_$${mode}_$$corner.odb; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$${mode}_$$corner \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$$spef || exit 1; \
 	  if [ -f $$output ]; then input=$$output; fi; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # LANDING GATE
 .PHONY: ci
