@@ -24,7 +24,7 @@ SDC_INPUTS := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS := design.json $(RTL) $(SDC_INPUTS) flow/config.mk flow/synth.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/wrappers.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/keepout.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/domain_sides.tcl flow/scan_stitch.tcl flow/resize.tcl \
+PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl \
   flow/detail_place.tcl flow/padding.tcl
 CTS_INPUTS := flow/cts.mk flow/wrappers.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/clock_trunk.tcl \
   flow/clock_tree.tcl flow/post_cts.tcl flow/shift_repair.tcl \
@@ -237,6 +237,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory route-check || status=1; \
 	$(MAKE) --no-print-directory controller-routed || status=1; \
 	$(MAKE) --no-print-directory bench-seeds || status=1; \
 	signoff run signoff/bonham_llr.toml -j $(NUM_CORES) --record || status=1; \
@@ -275,6 +276,21 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: scan-shift
 scan-shift:
 	tests/scan_shift/run $(SCAN_ODB)
+
+# ROUTER VIOLATIONS
+# The detailed router's last report lists every violation it left, shorts
+# against macro obstructions among them. Sign-off's routing check does not
+# read it (R9 left two met2 shorts with an SRAM, which it passed), so this
+# step fails on a missing report or any violation in it.
+ROUTE_DRC ?= $(FLOW_BUILD)/reports/sky130hd/bonham_llr/base/5_route_drc.rpt
+
+.PHONY: route-check
+route-check:
+	@test -f $(ROUTE_DRC) || { echo "route check: $(ROUTE_DRC) not found"; exit 1; }
+	@count=$$(grep -c '^violation type' $(ROUTE_DRC)); \
+	echo "route check: $$count router violations in $(ROUTE_DRC)"; \
+	grep -A2 '^violation type' $(ROUTE_DRC) | head -30; \
+	test $$count -eq 0
 
 # ROUTED CONTROLLER SIMULATION
 # The clock controllers and the trees to the macro clock pins as routed in

@@ -760,10 +760,8 @@ W2           1,906.2     50           write channel, row 3 write edge
 ===========  ==========  ===========  ===============================================
 
 Heights are in um from the core's bottom edge. The bands fill 1,956.2 of the
-core's 1,956.4 um. The flow moves each macro so that its top edge lies 1.25 um
-above a multiple of 6.9 um, which shifts a channel edge by less than 3.5 um.
-The global router's cells are 6.9 um high, and at this offset the met4 pins of
-both edges, 1.06 um deep, lie wholly in the cell outside the macro. The
+core's 1,956.4 um. The flow moves each macro so that its top edge lies 0.8 um
+above a multiple of 6.9 um, which shifts a channel edge by less than 3.5 um. The
 track budget below keeps room for that.
 
 Every macro pin sits on one of four edges.
@@ -971,17 +969,71 @@ The 3.5 ns limit applies to clk_adc and clk_pix from their pins through their
 controllers in func and capture at every corner. The 0.6 ns skew limit applies
 within each domain in every mode, counting macro clock pins.
 
-As built, ``flow/clock_trunk.tcl`` makes each trunk of ``clkinv_16`` pairs,
-which drive the long wires about 0.2 ns a stage faster than ``clkbuf_16`` at
-ss, and ends it beside the macro array at the height of the sinks' middle.
-There ``clkbuf_16`` quadrant buffers drive the tap buffers, four each, and
-each tap buffer stands in the middle of a tap of at most 100 sinks and 300 um.
-The tree builder takes over at the taps and the clock gates. The trunk runs
-east and west, so it lies on met3, met4 being vertical. A balancing step after
-the tree puts delay cells ahead of branches that arrive more than 0.35 ns
-before their domain's latest sink.
-Each functional clock pin drives a ``clkbuf_8`` beside it, behind which the
-controller stands.
+As built
+~~~~~~~~
+
+The estimate above left out the controller's own cells and the width of the
+domains, and the first routed trees missed it by more than a nanosecond. We
+now build the distribution from the measured cost of a stage. A ``clkbuf_16``
+costs about 0.25 ns at ss with a light load and a sharp input, and 0.5 to
+1.0 ns once it drives a millimetre of wire or takes a slow input. Every long
+wire therefore ends at a buffer, and every path from a controller passes the
+same cells:
+
+- a ``clkbuf_8`` beside each functional clock pin, behind which the
+  controller stands, so the controller's own registers have a tree;
+- the controller's gate and OR;
+- the trunk, one ``clkinv_16`` beside the controller and two in parallel at
+  the trunk's end, beside the macro array at the height of the sinks'
+  middle (``clkinv_16`` drives a long wire about 0.2 ns faster than
+  ``clkbuf_16``);
+- ``clkbuf_16`` quadrant buffers at the trunk's end, shared by the two last
+  inverters, each driving one repeater;
+- a ``clkbuf_16`` repeater, among its taps when they lie within 700 um of the
+  trunk's end and halfway to them when they lie further, driving three taps,
+  or two beyond 700 um;
+- a ``clkbuf_16`` tap buffer in the middle of each tap of at most 100 sinks
+  and 300 um;
+- the tree builder's root and leaf buffers.
+
+Clock gates hang on the trunk's end through a buffer of their own, since the
+tree builder gives a gated net one level more than a tap. A balancing step
+after the tree puts delay cells ahead of branches that arrive more than
+0.35 ns before their domain's latest sink.
+
+Run R10 moved every clk_pix register west of the array and every clk_adc
+register east of it to its own side, with the logic next to them. That put
+the latest sinks 0.2 to 0.3 ns earlier, but the moved logic and its buffers
+filled the channels, and global routing ended 27,604 tracks over, most of
+them over the macros (``runs/r10_global_route.rst``). The flow no longer
+moves them, so the line hand-off's clk_pix registers and the register file's
+clk_pix snapshots again stand where placement puts them, west of the array,
+and their taps are among the far ones.
+
+The budget at ss, per level, with the figures of run R10 on the tree stage's
+placement estimate, with each domain on its own side of the array:
+
+========================================  ==========  =====================
+level                                     budget      R10, tree stage (ns)
+                                          (ns)
+========================================  ==========  =====================
+port buffer                               0.30        0.33 to 0.35
+controller gate and OR                    0.70        about 1.0 at the OR
+trunk, about 800 um in three inverters    0.70        1.68 to 1.72
+quadrant buffer                           0.35        2.02 to 2.28
+repeater                                  0.35        2.30 to 2.88
+tap buffer                                0.25        2.78 to 3.66 with
+                                                      delay cells
+tree builder, root and leaf               0.55        3.43 to 3.80
+total                                     3.20
+========================================  ==========  =====================
+
+The far repeaters, whose taps lie up to 1.3 mm beyond them, take up to
+0.6 ns more than their budget, and the balancing delay cells bring the near
+taps up to them. Trials T1 to T12 (``runs/t1_clock_trials.rst``) found no
+structure that meets both the 0.5 ns slew limit and the 3.5 ns insertion
+limit at ss on this outline. Repeaters closer to the far taps bring the slew
+down and add a stage, and fewer stages leave single wires of up to 1.8 mm.
 
 In shift every domain runs on ``scan_clk``. The clk_cfg tree is about 2 ns
 shorter than the trees behind the controllers, so delay cells after the cfg

@@ -61,14 +61,12 @@ proc cell_area {cells} {
   return $area
 }
 
-source $::env(FLOW_DIR)/wrappers.tcl
-source $::env(FLOW_DIR)/domain_sides.tcl
-
 # CLOCK CONTROLLERS
 # Each controller, with every cell of its wrappers on the raw clock, goes
 # beside its clock pin, and so does the cfg clock mux. Left to the placer the
 # gates and the OR moved towards their thousands of sinks and cost more than
 # 2 ns of insertion.
+source $::env(FLOW_DIR)/wrappers.tcl
 foreach clock {clk_adc clk_pix clk_cfg} {
   set bterm [$block findBTerm $clock]
   set members [raw_clock_cells $block $clock]
@@ -134,31 +132,5 @@ dict for {channel registers} $channels {
   puts [format "Clusters: %d chroma write registers in the first %.0f um of the channel at %.2f um" \
     [llength $registers] [expr {double($length) / $dbu}] [expr {double($floor) / $dbu}]]
 }
-
-# READ DATA SELECT
-# Each cell that a dout1 pin drives, the even and odd word select of a read
-# channel, goes to the mean of the dout1 pins on its inputs, which lies in the
-# channel between the two facing read edges. In run R9 the wire to one of
-# them put 27.76 fF on its pin at ss, against the macro's 27.56 fF limit.
-array unset read_pins
-foreach inst $macros {
-  foreach iterm [$inst getITerms] {
-    if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lassign [$iterm getAvgXY] found x y
-      foreach term [[$iterm getNet] getITerms] {
-        if {[$term isInputSignal]} {
-          lappend read_pins([$term getInst]) [list $x $y]
-        }
-      }
-    }
-  }
-}
-foreach load [array names read_pins] {
-  set points $read_pins($load)
-  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-  $load setLocation $x $y
-}
-puts "Clusters: [array size read_pins] read data selects between their dout1 pins"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

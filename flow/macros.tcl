@@ -34,13 +34,8 @@ set east_x [expr {$core_x_min + round(($west_x + $macro_width + $column_gap - $c
 
 # ROWS
 # The read channels are 70 um high, and the three write channels share the
-# rest of the core height. Each macro top edge then moves to 1.25 um above a
-# multiple of 6.9 um, the 6.9 um global-routing cells, so that the met4 pins
-# of both edges (1.06 um deep) lie wholly in the cell outside the macro. At
-# 0.8 um the top edge's pins reached 0.26 um into the cell below, the global
-# router took them there, and each pin net counted one track over: 181 of the
-# 313 tracks over in run R9. The bottom edges then stand 5.61 um above a cell
-# boundary, and their pins end 0.23 um below the next.
+# rest of the core height. Each macro top edge then moves to 0.8 um above a
+# multiple of 6.9 um, where the SRAM pins routed cleanly.
 set read_channel 70.0
 set write_channel [expr {($core_height - 4 * $macro_height - 2 * $read_channel) / 3}]
 if {$write_channel < 30.0} {
@@ -49,7 +44,7 @@ if {$write_channel < 30.0} {
 set row_y {}
 set y [expr {$core_y_min + $write_channel}]
 foreach channel [list $read_channel $write_channel $read_channel 0] {
-  set top [expr {round(($y + $macro_height - 1.25) / 6.9) * 6.9 + 1.25}]
+  set top [expr {round(($y + $macro_height - 0.8) / 6.9) * 6.9 + 0.8}]
   lappend row_y [expr {$top - $macro_height}]
   set y [expr {$y + $macro_height + $channel}]
 }

@@ -117,15 +117,29 @@ out. Area is the standard-cell area without macros.
      - +1.07 (setup, ss, whole design)
      - 0 in func
      - -0.053 shift (ff), func meets
-     - not read
-     - 0 router, 0 DRC markers
+     - 403 tracks
+     - 2 router (a met2 short with an SRAM), 0 DRC markers
      - 51,707 placed
      - 506,931
+   * - R10
+     - 7158c66
+     - tree, global route (stopped)
+     - not timed
+     - not timed
+     - not judged
+     - 27,604 tracks
+     - not run
+     - 44,830 placed (before the tree)
+     - not read
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
-and could not route the result.
+and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
+ECO stage, ``make eco``, on R9's routed database: hold only, it closed shift
+hold and routed to 0 violations. Trials T1 to T12 (``t1_clock_trials.rst``)
+compared clock distributions at the tree stage on R6's placement.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
-``e1_eco_trial.rst``.
+``r10_global_route.rst``, ``t1_clock_trials.rst``, ``e1_eco_trial.rst``,
+``e2_eco_stage.rst``.

@@ -4,7 +4,8 @@ R9: scan_mode repaired in the shift session
 Commit 29faeb8, seven threads, from R6's placement in a results folder of its
 own: R8's flow with scan_mode's repair moved into the shift session. It ran
 beside R8 and so kept R8's cross buffer. Detailed routing ended at 0
-violations, and three antenna rounds left 7 nets over.
+violations by sign-off's count (2 by the router's own report, see below),
+and three antenna rounds left 7 nets over.
 
 Sign-off
 --------
@@ -31,12 +32,20 @@ electrical              291 slew pins at ss, 277 without SRAM pins, of which
 clocks                  every item passes; clock-pin slew 105 ps at tt
 antenna                 7 nets
 IR drop                 1.13 mV, 0.06%
-DRC, LVS, routing       0 markers, clean, 0 router violations
+DRC, LVS, routing       0 markers, clean; sign-off's routing check read 0
+                        violations, but the detailed router's last report
+                        (5_route_drc.rpt) lists 2, one met2 short of net24567
+                        with u_macro_r1_chroma's obstruction
 coverage                99.1% lines, 98.3% branches
 mutants                 25 of 30 over all modules (open), 16 of 20 in control
 power                   141 mW, an estimate (typical-only SRAM views)
 placed cells            51,707, cell area 506,931 um2, 46.0% utilisation
 ======================  ========================================================
+
+The short was found after this record was first written, by reading the
+router's report. The SRAM is a black box to the DRC and LVS decks, so
+neither saw it. ``make route-check`` now fails on any violation in that
+report, and runs in ``make signoff``.
 
 Own clock report
 ----------------

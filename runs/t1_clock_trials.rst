@@ -1,7 +1,7 @@
-T1 to T11: clock distribution trials at the tree stage
-=====================================================
+T1 to T12: clock distribution trials at the tree stage
+======================================================
 
-Eleven variants of ``flow/clock_trunk.tcl``, each run through the flow's tree
+Twelve variants of ``flow/clock_trunk.tcl``, each run through the flow's tree
 stage (``do-4_1_cts``, three threads) on run R6's placement, the one that R7 to
 R9 used. Each was read in a session of its own with the func SDC at ss, the
 placement estimate of the parasitics and propagated clocks. Sink arrivals

@@ -299,7 +299,7 @@ foreach key [lsort [dict keys $macros]] {
   set expected [expr {$row % 2 == 0 ? "R0" : "MX"}]
   set status [$inst getPlacementStatus]
   set top [microns [$box yMax]]
-  set grid_offset [expr {fmod($top - 1.25, 6.9)}]
+  set grid_offset [expr {fmod($top - 0.8, 6.9)}]
   set grid_offset [expr {min($grid_offset, 6.9 - $grid_offset)}]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] \
     && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]

@@ -54,7 +54,7 @@ step "test cases equal their generator's output" cases_current
 step "coefficient ROM equals its generator's output" rom_current
 step "controller simulation" tests/controller/run
 step "four-state reset simulation" tests/reset_x/run
-step "documents" python3 scripts/check_docs.py doc/*.rst
+step "documents" python3 scripts/check_docs.py doc/*.rst runs/*.rst
 step "flow through global placement" make --no-print-directory ci-flow
 step "scan shift through every chain" \
   make --no-print-directory scan-shift SCAN_ODB=build/flow/results/sky130hd/bonham_llr/ci/3_3_place_gp.odb

@@ -1,0 +1,532 @@
+bonham-llr integration notes
+============================
+
+bonham_llr is one flat hard block for the decoder top. The die is
+3,172.62 x 1,982.88 um and holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros in the middle, the clk_adc logic to the west and the clk_pix logic to
+the east. It has four asynchronous clocks and is timed in three modes (func,
+shift, capture). Its ports and the behaviour seen at them are specified in the
+bonham-llr interface, and the function, floorplan and clocking in the
+bonham-llr plan. These notes give what the top must provide and what it can
+expect at the boundary.
+
+The block is not signed off. Every figure below is from run R9 (commit
+29faeb8), the last routed run, unless the text names another run. The open
+items are listed at the end.
+
+Pins
+----
+
+Signal pins are shapes 1.2 um deep from the die edge and 0.3 um wide, at a
+pitch of 10.88 um on met3 and 9.2 um on met2. ``flow/pins.tcl`` places them
+from the frozen outline, so they move only with it. The south edge has no
+pins. The positions below are those of run R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - edge
+     - ports
+     - layer
+     - position (um from the die's lower left corner)
+   * - west
+     - ``afe_chroma[9:0]``, ``clk_adc``, ``rst_adc_n``, ``afe_luma[9:0]``
+     - met3
+     - y = 883.0 to 1,111.5, ``clk_adc`` at 991.8
+   * - east
+     - ``vid_burst_phase[15:0]``, ``vid_chroma[9:0]``, ``clk_pix``,
+       ``rst_pix_n``, ``vid_valid``, ``vid_line_start``, ``vid_field``,
+       ``vid_locked``, ``vid_luma[9:0]``
+     - met3
+     - y = 708.9 to 1,155.0, ``clk_pix`` at 991.1
+   * - north, west region
+     - ``cfg_rdata[15:0]``, ``cfg_ack``, ``clk_cfg``, ``rst_cfg_n``,
+       ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``
+     - met2
+     - x = 287.7 to 692.5, ``clk_cfg`` at 444.1
+   * - north, east region
+     - ``scan_in[7:0]``, ``scan_mode``, ``scan_en``, ``scan_clk``,
+       ``scan_trigger_adc``, ``scan_trigger_pix``, ``scan_out[7:0]``
+     - met2
+     - x = 2,636.5 to 2,820.5, ``scan_clk`` at 2,728.5
+   * - whole width
+     - ``VPWR``, ``VGND``
+     - met5
+     - 72 straps per net, see below
+
+The clock pins sit at mid-height, each with its clock controller beside it.
+The top should bring clk_adc and clk_pix to the west and east edges at that
+height.
+
+Keep-out
+--------
+
+The south-west corner of the die is kept free for the ADC trim fuse bank. It
+is a square of one fifth of the die height, from (0, 0) to
+(396.58, 396.58) um. The block has no rows, no cells and no met1 to met3
+shapes there (a hard placement blockage and routing obstructions on met1,
+met2 and met3). Only met4 and met5 may cross it. In run R9 the shapes over
+the square are the power grid's met4 and met5 straps, and no signal wire or
+cell of the block lies in it.
+
+The abstract leaves met1 to met3 open over the square for the fuse bank and
+its wiring. The fuse bank's own shapes must stay below met4.
+
+Supply and power grid
+---------------------
+
+The grid has met1 follow-pins, met4 vertical straps and met5 horizontal
+straps. The met5 straps cross the macros and join their met4 supply rails
+(``vccd1`` to ``VPWR``, ``vssd1`` to ``VGND``). The block pins are the met5
+straps themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - pin
+     - layer
+     - shapes in run R9
+   * - ``VPWR``
+     - met5
+     - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 38.08 to
+       1,969.28 um, each from x = 10.12 to 3,162.50 um
+   * - ``VGND``
+     - met5
+     - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 24.48 to
+       1,955.68 um, each from x = 10.12 to 3,162.50 um
+
+The top connects to the straps on met5, since the abstract obstructs met4
+over the whole outline. We planned for a top that feeds them at least at both
+ends, on the west and east edges. Feeding them along their length as well
+only lowers the drop.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% of 1.8 V (54 mV) per rail, and
+in the decoder the block's drop and the top's drop add. Sign-off feeds every
+met5 pin as an ideal supply, which gives the lowest drop the block can show.
+The plan's estimate feeds the straps at their ends only and is the figure the
+top should count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - case
+     - drop per rail
+     - source
+   * - every met5 pin fed, 141 mW
+     - ``VPWR`` 1.13 mV (0.06%), ``VGND`` 0.83 mV
+     - sign-off ``ir``, run R9
+   * - fed at the west and east ends, 78 mW
+     - 11.8 mV at the worst point
+     - bonham-llr plan, "Power grid and IR drop"
+   * - fed at the west and east ends, 141 mW
+     - about 21 mV
+     - the plan's estimate scaled by the current of run R9, not run
+
+We therefore ask the top to reserve 21 mV of each rail's 54 mV for the block,
+which leaves 33 mV for the top's grid up to the strap ends. The share rests on
+the power estimate below, whose SRAM part is itself an estimate.
+
+Power
+-----
+
+Sign-off's ``power`` check on run R9 ran the sustained PAL workload
+(``test=pal_workload,case=pal_long``, 1.216 ms) in func mode at
+tt_025C_1v80, with activity from a simulation without cell delays. Glitch
+power is therefore left out.
+
+====================  ==============
+group                 run R9 (mW)
+====================  ==============
+SRAM macros           79.2
+clock network         31.0
+sequential cells      19.6
+combinational cells   11.4
+total                 141.2
+====================  ==============
+
+The SRAM figure comes from the macros' typical-only Liberty views and is an
+estimate. It is 9.9 mW per macro, against the 6 mW per macro that the
+specification assumes for the grid. Leakage is 0.14 mW of the total.
+
+Clocks
+------
+
+All four clocks are asynchronous to one another. Every mode creates all four
+on their ports, and none has a generated clock inside the block. clk_adc and
+clk_pix each pass through a clock controller beside their pin, which gives
+scan_clk in shift and pairs of functional pulses in capture. The cfg domain
+takes scan_clk through a static clock mux in both test modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 24 20
+
+   * - clock
+     - period (ns)
+     - source
+     - modes
+     - setup / hold uncertainty (ns)
+   * - clk_adc
+     - 11.574
+     - AFE sampling PLL
+     - func, capture
+     - 0.348 / 0.05
+   * - clk_pix
+     - 18.518
+     - chip PLL (twice the 27 MHz crystal)
+     - func, capture
+     - 0.556 / 0.05
+   * - clk_cfg
+     - 37.037
+     - crystal buffer
+     - func
+     - 1.112 / 0.05
+   * - scan_clk
+     - 40.0
+     - test controller
+     - shift, and the cfg domain in capture
+     - 1.2 / 0.05
+
+The controllers are free of runt and merged pulses only if each clock reaches
+its pin with a duty cycle between 45% and 55% (bonham-llr plan, "Runt and
+merged pulses").
+
+Insertion for chip-level balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the block's sinks, from its clock pin
+through the controller, with the extracted parasitics of each corner (ss at
+1.60 V and 100 C with maximum RC, ff at 1.95 V and -40 C with minimum RC).
+The figures come from ``make clock-report`` on run R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 8 40
+
+   * - clock and sinks
+     - mode
+     - corner
+     - run R9, commit 29faeb8 (ns)
+   * - clk_adc, 3,812 sinks with 8 macro pins
+     - func, capture
+     - ss
+     - 3.83 to 4.77, skew 0.94
+   * - clk_adc
+     - func, capture
+     - ff
+     - 1.38 to 1.77, skew 0.38
+   * - clk_pix, 1,898 sinks with 8 macro pins
+     - func, capture
+     - ss
+     - 3.73 to 4.60, skew 0.87
+   * - clk_pix
+     - func, capture
+     - ff
+     - 1.36 to 1.68, skew 0.32
+   * - clk_cfg, 69 sinks
+     - func
+     - ss
+     - 2.84 to 2.87, skew 0.02
+   * - clk_cfg
+     - func
+     - ff
+     - 1.05 to 1.06, skew 0.01
+   * - scan_clk, 5,779 sinks with 16 macro pins
+     - shift
+     - ss
+     - 5.32 to 6.92, skew 1.60
+   * - scan_clk
+     - shift
+     - ff
+     - 1.97 to 2.56, skew 0.60
+   * - scan_clk, cfg domain
+     - capture
+     - ss / ff
+     - 5.32 to 5.34 / 1.97 to 1.98
+
+The limits are 3.5 ns of insertion for clk_adc and clk_pix and 0.6 ns of
+skew within each domain in every mode. At ss both functional clocks miss
+them in run R9, and at ff they meet them. In shift each domain keeps the skew
+of its functional tree, so clk_adc's and clk_pix's domains miss the skew
+limit there too at ss. The clock report sets no limit across domains.
+Twelve sinks of each controller (its own registers and its reset
+synchronizer) hang on the port buffer ahead of the controller, at 0.32 ns
+(ss) and 0.12 ns (ff).
+
+Port budgets count from the mean clock arrival at the block's port registers.
+Sign-off's ``clocks`` check gives these arrivals for run R9.
+
+=========================  ================  ==========  ==========  ==========
+clock (mode)               port registers    ss (ns)     tt (ns)     ff (ns)
+=========================  ================  ==========  ==========  ==========
+clk_adc (func, capture)    20                3.842       2.118       1.397
+clk_pix (func, capture)    40                3.759       2.084       1.381
+clk_cfg (func)             52                2.719       1.509       1.005
+scan_clk (shift)           16                5.813       3.258       2.138
+=========================  ================  ==========  ==========  ==========
+
+Resets
+------
+
+``rst_adc_n``, ``rst_pix_n`` and ``rst_cfg_n`` are active low and may be
+asserted asynchronously, at any time. Each is released through a two-stage synchronizer in
+its own domain, and it reaches the other domains only through their own
+synchronizers, as a synchronous clear. If a reset rises between edges e0 and
+e1 of its clock, at least 1 ns before e1, the domain leaves reset at e2 and
+its first functional edge is e3.
+
+A reset must last until every domain it reaches has cleared and its cleared
+state has crossed back (bonham-llr plan, "Minimum length"). Every clock must
+therefore run during a reset. The port rule in the bonham-llr interface
+("Resets at the ports") is the same for all three and covers the worst need
+2.4 times over.
+
+=============  ==============================  ==============  =================
+reset          longest clear it must wait for  need            port minimum
+=============  ==============================  ==============  =================
+``rst_adc_n``  cfg handshake                   125.0 ns        296.3 ns
+``rst_pix_n``  cfg handshake                   111.1 ns        296.3 ns
+``rst_cfg_n``  adc and pix handshakes          0 ns            296.3 ns
+=============  ==============================  ==============  =================
+
+The port minimum is eight clk_cfg periods, alone or with other resets, and the
+resets may rise in any order. In ``scan_mode`` the synchronizers are bypassed
+and the ports drive the domain resets directly.
+
+Test program
+------------
+
+The flow stitches eight chains by location after placement. Chain ``k`` runs
+from ``scan_in[k]`` to ``scan_out[k]``, with a ``dlxtn`` lockup latch wherever
+it passes from one domain to the next. The controllers' registers and the
+reset synchronizers are not scanned. The chains below are those of run R9,
+and the scan shift simulation passes through all eight on its routed
+netlist.
+
+=====  ======  =================  ==============
+chain  flops   domains            lockup latches
+=====  ======  =================  ==============
+0      719     clk_adc            0
+1      720     clk_adc            0
+2      719     clk_adc            0
+3      720     clk_adc            0
+4      719     clk_adc            0
+5      719     clk_adc, clk_pix   1
+6      720     clk_pix            0
+7      719     clk_pix, clk_cfg   1
+=====  ======  =================  ==============
+
+A full load or unload takes 720 scan_clk cycles (28.8 us at 25 MHz).
+
+Order and waits
+~~~~~~~~~~~~~~~
+
+In functional operation ``scan_mode``, ``scan_en``, both triggers and
+``scan_in`` are held low, and scan_clk may run. A test program keeps the rules
+of the bonham-llr plan ("Test-program rules") and runs in this order.
+
+1. With ``scan_en`` low, pull ``rst_cfg_n`` low, then raise ``scan_mode``.
+   ``scan_mode`` changes only while ``rst_cfg_n`` is low, because the cfg
+   clock mux is static. Keep ``rst_cfg_n`` low for at least the 296.3 ns
+   port minimum.
+2. Wait at least 150 ns after ``scan_mode`` rises. The functional legs of the
+   controllers close within four and a half clk_pix periods.
+3. Raise ``scan_en`` while scan_clk is low, shift 720 cycles, and lower
+   ``scan_en`` while scan_clk is low. The gate latches then pass whole
+   scan_clk pulses in every domain at once.
+4. Pulse ``scan_trigger_adc`` or ``scan_trigger_pix``. A trigger acts only
+   once the controller has seen ``scan_en`` low through its synchronizer,
+   at most three functional periods after ``scan_en`` falls, and it must
+   stay high for more than one period of its clock. The controller then
+   gives exactly two functional pulses and closes within six periods of
+   its clock (69.4 ns for clk_adc, 111.1 ns for clk_pix). A trigger during
+   an open pair is ignored.
+5. Pulse the other controller, if needed, only after the first pair has
+   closed. The two controllers must pulse in separate windows, because that
+   is the written reason for excluding cross-domain paths from at-speed
+   timing in capture. The cfg domain captures on scan_clk edges while
+   ``scan_en`` is low.
+6. Wait at least 150 ns after the last trigger, then raise ``scan_en`` while
+   scan_clk is low and unload the chains, loading the next pattern with the
+   same shift.
+7. To leave test mode, lower ``scan_en``, pull ``rst_cfg_n`` low and lower
+   ``scan_mode``. The registers then hold pattern data, so every domain is
+   reset before functional use.
+
+Through a capture pattern the register port stays idle and every reset
+stays high, and they change only between patterns. The controller
+simulations (RTL, and the routed cells at ss and ff on run R9) run the mode
+changes, shifts and triggers of this program at several phase offsets, with
+each trigger high for 60 ns and 150 ns between a trigger's fall and the next
+step, with scan_clk both running and stopped.
+
+Scan port timing
+~~~~~~~~~~~~~~~~
+
+In shift, ``scan_in`` has an input delay of 0 ns (min) to 16.0 ns (max) and
+``scan_out`` an output delay of 0 ns to 16.0 ns, both on scan_clk and
+counted from the mean scan_clk arrival at the scan port registers (5.813 ns
+at ss in run R9, see above). In func and capture the tester ignores chain data,
+so both are bounded by a 40 ns maximum delay with no hold check.
+``scan_out`` is the only output not driven straight from a flip-flop.
+
+Port budgets
+------------
+
+The budgets below are those of ``constraints/func.sdc``, ``shift.sdc`` and
+``capture.sdc``, with ``common.sdc`` and ``video_ports.sdc`` that they read.
+An input or output delay counts from the mean clock arrival at the block's
+port registers. "40 ns, no hold" is a ``set_max_delay -ignore_clock_latency``
+of 40 ns with the hold check removed, used where the tester holds a port
+still in that mode. The SDC drives every input from a
+``sky130_fd_sc_hd__buf_4`` and loads every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ports
+     - func
+     - shift
+     - capture
+   * - ``afe_luma``, ``afe_chroma``
+     - input 0.8 ns min, 4.6 ns max on clk_adc
+     - 40 ns, no hold
+     - as func
+   * - ``vid_*``
+     - output 0 ns min, 8.3 ns max on clk_pix
+     - 40 ns, no hold
+     - as func
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - input 0 ns min, 18.5 ns max on clk_cfg
+     - 40 ns, no hold
+     - 40 ns, no hold
+   * - ``cfg_ack``, ``cfg_rdata``
+     - output 0 ns min, 18.5 ns max on clk_cfg
+     - 40 ns, no hold
+     - 40 ns, no hold
+   * - ``scan_in``
+     - 40 ns, no hold
+     - input 0 ns min, 16.0 ns max on scan_clk
+     - 40 ns, no hold
+   * - ``scan_out``
+     - 40 ns, no hold
+     - output 0 ns min, 16.0 ns max on scan_clk
+     - 40 ns, no hold
+   * - ``rst_adc_n``, ``rst_pix_n``, ``rst_cfg_n``
+     - 11.574, 18.518 and 37.037 ns, no hold
+     - as func
+     - as func
+   * - ``scan_trigger_adc``, ``scan_trigger_pix``
+     - 11.574 and 18.518 ns, no hold
+     - as func
+     - as func
+   * - ``scan_mode``, ``scan_en``
+     - held at 0 and 0
+     - held at 1 and 1
+     - held at 1 and 0
+
+``scan_mode`` and ``scan_en`` are constants in every mode, so no mode times
+their own paths. The rule that ``scan_en`` changes only while scan_clk is low
+leaves it the rest of that low phase to reach every scan-enable pin.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed database and GDS of an
+existing run into ``build/flow/handoff/`` and reads each one back. It never
+starts a flow stage. ``RESULTS`` (or ``FINAL_ODB`` and ``FINAL_GDS``) and
+``HANDOFF`` point it at another run and folder. ``make signoff`` runs it after
+the GDS. Every view of run R9 read back when the read-back was added
+(commit 215343e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - ``bonham_llr.gds``
+     - the flow's GDS, with the SRAM layouts merged from the kit
+   * - ``bonham_llr.lef``
+     - abstract, obstructions rewritten as described below
+   * - ``bonham_llr.v``
+     - netlist without taps, decaps and fill, with the antenna diodes and
+       without supply pins
+   * - ``bonham_llr_slow.spef``, ``bonham_llr_fast.spef``
+     - parasitics at maximum RC (ss) and minimum RC (ff), from the kit's
+       extraction rules
+   * - ``bonham_llr_slow.lib``, ``bonham_llr_fast.lib``
+     - timing model at ss_100C_1v60 and ff_n40C_1v95, made in func mode with
+       that corner's SPEF, ``VPWR`` and ``VGND`` as supply pins
+   * - ``bonham_llr_func.sdc``, ``bonham_llr_shift.sdc``,
+       ``bonham_llr_capture.sdc``
+     - each mode's SDC as read with the clock tree built, needing none of the
+       project's Tcl
+   * - ``readback/``
+     - ``gds.log`` (KLayout), ``abstract_slow.log`` and
+       ``abstract_fast.log`` (OpenROAD, the block in a one-instance top),
+       ``timing_<mode>_<corner>.log`` (OpenSTA, every mode at both corners)
+
+The integrator should note the following.
+
+- The SDC views name the SRAM by the kit's library name
+  (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``) in the 10% derate
+  on its cells. The top must read the SRAM Liberty under that name at both
+  corners, or the derate matches nothing. The flow's copy of that view also
+  drops the 0.04 ns transition limit on ``addr0``, ``addr1`` and
+  ``wmask0``, which no kit cell meets at ss. With the kit's own view the
+  address pins therefore fail a top-level electrical check.
+  ``signoff/bonham_llr.toml`` lists them with the reason.
+- The port delays in the SDC views name internal register clock pins as
+  reference pins (``-reference_pin``), chosen at the mean arrival above. The
+  block SDC is therefore not used unchanged at the top. The top constrains
+  the paths to and from the block's ports itself, from the budgets and
+  arrivals above or from the timing models.
+- The timing models are made in func mode only. Shift and capture at the top
+  need the netlist, the SPEF and the mode SDCs.
+- With the present script, the abstract of run R9 obstructs met1 to met3
+  over the outline less the keep-out and met4 over the whole outline. li1
+  and met5 carry no obstruction. The top must keep its own li1 out of the
+  outline. met5 holds only the supply straps.
+- Only the ss and ff corners are handed off. Sign-off also times tt.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` or in the run records, and each is a figure
+of run R9 unless stated.
+
+- The block is not signed off.
+- Clock insertion and skew at ss miss their limits in func and capture.
+  clk_adc reaches 4.77 ns with 0.94 ns of skew and clk_pix 4.60 ns with
+  0.87 ns, against 3.5 ns and 0.6 ns. The fast corner meets both in every
+  mode.
+- Hold in shift misses at one endpoint, ``scan_in[3]`` into a scan data pin,
+  by 0.023 ns at tt and 0.053 ns at ff. The hold-only ECO run E2b on R9's
+  database brought it to +0.041 ns at ff, but DRC, LVS, antenna and routing
+  checks were not run on that layout.
+- Slew exceeds 0.5 ns on 291 pins at ss, mostly on the clock distribution's
+  quadrant nets and the antenna diodes on them (worst 1.33 ns) and on
+  ``scan_out`` (1.16 ns). One SRAM ``dout1`` pin carries 27.76 fF against
+  27.56 fF.
+- Seven nets break an antenna rule after three rounds of repair.
+- The detailed router's last report on R9 lists 2 violations, a met2 short
+  of one net with the obstruction of ``u_macro_r1_chroma``. DRC and LVS treat
+  the SRAM as a black box and did not see it, so R9's layout holds a short.
+  In the ECO run E2b on R9's database the router ended at 0 violations.
+- The flow at the head of ``main`` has changed the clock distribution and
+  the cells beside the scan ports since R9, and no routed run of it is
+  recorded. Its tree stage was run on R6's placement only (trial T12), and
+  run R10, which also moved registers and macros, stopped at global routing
+  with 27,604 tracks over.
+- The block places 51,707 instances against the planned 35,000.
+- Power, the IR drop and every SRAM timing figure rest on the macros'
+  typical-only views and are estimates.
+- ``scan_en``'s delay to the scan-enable pins is not timed in any mode.
