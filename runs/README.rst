@@ -131,6 +131,16 @@ out. Area is the standard-cell area without macros.
      - not run
      - 44,830 placed (before the tree)
      - not read
+   * - R11
+     - 20aa3f1 tree stage on R9's placement
+     - tree, global route, detailed route (stopped)
+     - not read
+     - not read
+     - not read
+     - 1,283 tracks
+     - 268 router after the third pass (stopped)
+     - not read
+     - not read
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -141,5 +151,5 @@ compared clock distributions at the tree stage on R6's placement.
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
-``r10_global_route.rst``, ``t1_clock_trials.rst``, ``e1_eco_trial.rst``,
+``r10_global_route.rst``, ``r11_route.rst``, ``t1_clock_trials.rst``, ``e1_eco_trial.rst``,
 ``e2_eco_stage.rst``.
