@@ -1,5 +1,5 @@
 R11: trial T12's tree on R9's placement, stopped in detailed routing
-===================================================================
+====================================================================
 
 Commit 20aa3f1's tree stage (trial T12's distribution, buffers beside the
 scan ports) on run R9's synthesis, floorplan and placement (the RTL before the
