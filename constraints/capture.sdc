@@ -32,7 +32,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # CROSSINGS
 # The test program pulses the adc and pix controllers in separate windows, and the cfg domain takes only slow scan_clk
 # edges, so no at-speed capture spans two domains. Each crossing keeps its functional-mode bound, by the shorter period,
-# and has no hold check.
+# and has no hold check. The same bounds cover the scan data pins behind the lockup latches of the two chains that
+# change domain: scan_en is low during capture, so their flops load functional data and the scan data pin is unread.
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_adc] -to [get_clocks clk_pix]
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_pix] -to [get_clocks clk_adc]
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_adc] -to [get_clocks scan_clk]

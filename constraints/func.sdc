@@ -33,7 +33,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # CROSSINGS
 # clk_adc, clk_pix and clk_cfg are asynchronous. Every path between them ends in a two-flop synchronizer or in data
 # held stable until a synchronized Gray pointer or toggle qualifies it, so each pair is bounded by the shorter period
-# and has no hold check.
+# and has no hold check. The same bounds cover the scan data pins behind the lockup latches of the two chains that
+# change domain: scan_en is low in this mode, so their flops load functional data and the scan data pin is unread.
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_adc] -to [get_clocks clk_pix]
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_pix] -to [get_clocks clk_adc]
 set_max_delay -ignore_clock_latency 11.574 -from [get_clocks clk_adc] -to [get_clocks clk_cfg]

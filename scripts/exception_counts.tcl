@@ -161,7 +161,7 @@ proc unit {pin} {
 }
 
 # EXPECTED CLASSES
-# The endpoint classes that each written reason speaks for, found by a phrase
+# The endpoint classes that each written reason speaks for, found by the phrases
 # of the reason.
 set expected {
   "two-flop synchronizer or in data held stable"
@@ -191,18 +191,24 @@ set expected {
       "synchronizer first stage"}
   "leg gates are cut"
     {"controller gate enable"}
+  "scan data pins behind the lockup latches"
+    {"scan data"}
 }
 
 # A logic input ends a path only where case analysis holds the cell's output,
 # so it has no check of its own and fits any reason.
 proc expected_classes {reason} {
   global expected
+  set found {}
   foreach {phrase classes} $expected {
     if {[string first $phrase $reason] >= 0} {
-      return [concat $classes {"logic input"}]
+      lappend found {*}$classes
     }
   }
-  return ""
+  if {[llength $found] == 0} {
+    return ""
+  }
+  return [lsort -unique [concat $found {"logic input"}]]
 }
 
 # COVERAGE
