@@ -862,12 +862,13 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has met1 follow-pins (0.48 um), met4 vertical straps of 1.6 um at a
-27.14 um pitch and met5 horizontal straps of 1.6 um at a 27.2 um pitch, with the
-block pins on met5. The met5 straps cross the macros and join their met4 supply
-rails (``vccd1``, ``vssd1``). No met4 strap runs in a horizontal channel,
-because every ``din0`` and ``dout1`` pin is a met4 stub that a strap could
-cover. Rows in the channels are fed along their met1 rails from the straps in
-the logic regions and in the vertical channel.
+54.28 um pitch, twice the kit's, to leave met4 tracks for signals, and met5
+horizontal straps of 1.6 um at a 27.2 um pitch, with the block pins on met5.
+The met5 straps cross the macros and join their met4 supply rails (``vccd1``,
+``vssd1``). No met4 strap runs in a horizontal channel, because every ``din0``
+and ``dout1`` pin is a met4 stub that a strap could cover. Rows in the
+channels are fed along their met1 rails from the straps in the logic regions
+and in the vertical channel.
 
 The budget is 3% of 1.8 V, 54 mV per rail. The load is 6 mW per macro (48 mW)
 and about 30 mW of logic, 43.3 mA per rail. We assume the decoder top feeds the
@@ -882,7 +883,7 @@ path                                                drop
 ==================================================  ==========
 met5 strap, 3,142 um, fed at both ends              9.6 mV
 met4 strap between met5 straps (27.2 um)            below 0.01 mV
-met1 rail between met4 straps (27.14 um)            below 0.01 mV
+met1 rail between met4 straps (54.28 um)            below 0.01 mV
 met1 rail in a channel, 683 um between feeds        2.2 mV
 total, worst point                                  11.8 mV
 ==================================================  ==========

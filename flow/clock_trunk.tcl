@@ -97,8 +97,27 @@ proc split_points {points count span} {
 
 # MACRO ARRAY
 set array_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-set array_x_min [expr {[tcl::mathfunc::min {*}[lmap box $array_boxes {$box xMin}]] - $::trunk_margin}]
-set array_x_max [expr {[tcl::mathfunc::max {*}[lmap box $array_boxes {$box xMax}]] + $::trunk_margin}]
+set ::array_x_min [expr {[tcl::mathfunc::min {*}[lmap box $array_boxes {$box xMin}]] - $::trunk_margin}]
+set ::array_x_max [expr {[tcl::mathfunc::max {*}[lmap box $array_boxes {$box xMax}]] + $::trunk_margin}]
+set ::array_row_tops [lsort -integer -unique [lmap box $array_boxes {$box yMax}]]
+
+# Channel of a point: west or east of the array, or the number of macro rows
+# below it
+proc channel_of {x y} {
+  if {$x < $::array_x_min} {
+    return west
+  }
+  if {$x > $::array_x_max} {
+    return east
+  }
+  set rows 0
+  foreach top $::array_row_tops {
+    if {$top <= $y} {
+      incr rows
+    }
+  }
+  return $rows
+}
 
 # DOMAIN TRUNKS
 # Each trunk runs from the controller's OR towards the middle of the box
@@ -144,11 +163,11 @@ foreach clock {clk_adc clk_pix} {
   set start [free_point {*}[$root getLocation]]
   set middle [free_point [expr {$x_min + $width / 2}] [expr {$y_min + $height / 2}]]
   lassign $middle x y
-  if {$x > $array_x_min && $x < $array_x_max} {
-    if {$x - $array_x_min < $array_x_max - $x} {
-      set middle [list $array_x_min $y]
+  if {$x > $::array_x_min && $x < $::array_x_max} {
+    if {$x - $::array_x_min < $::array_x_max - $x} {
+      set middle [list $::array_x_min $y]
     } else {
-      set middle [list $array_x_max $y]
+      set middle [list $::array_x_max $y]
     }
   }
   lassign $start x0 y0
@@ -239,22 +258,31 @@ foreach clock {clk_adc clk_pix} {
     # away on single wires, up to 0.87 pF with 1.27 ns of slew at ss. A tree
     # of branch buffers that cut the taps into equal slices (trial T1) made
     # each path two stages of 0.4 to 0.8 ns, and ended 0.8 ns later.
-    set near {}
-    set far {}
+    #
+    # A repeater's taps share one channel. In run R11 repeaters that fed taps
+    # on both sides of a macro row left 266 tracks of clock overflow in cells
+    # inside the macros at global routing.
+    array unset near
+    array unset far
     foreach tap $taps {
       set tap_x [expr {round([tcl::mathop::+ {*}[lmap point $tap {lindex $point 1}]] / double([llength $tap]))}]
       set tap_y [expr {round([tcl::mathop::+ {*}[lmap point $tap {lindex $point 2}]] / double([llength $tap]))}]
+      set channel [channel_of $tap_x $tap_y]
+      set order [expr {$channel in {west east} ? $tap_y : $tap_x}]
       if {abs($tap_x - [lindex $middle 0]) + abs($tap_y - [lindex $middle 1]) > $repeat_distance} {
-        lappend far $tap
+        lappend far($channel) [list $order $tap]
       } else {
-        lappend near $tap
+        lappend near($channel) [list $order $tap]
       }
     }
     set groups {}
-    foreach {list size} [list $near $quadrant_loads $far $far_loads] {
-      set count [expr {int(ceil(double([llength $list]) / $size))}]
-      for {set index 0} {$index < $count} {incr index} {
-        lappend groups [lrange $list [expr {$index * [llength $list] / $count}] [expr {($index + 1) * [llength $list] / $count - 1}]]
+    foreach {kind size} [list near $quadrant_loads far $far_loads] {
+      foreach channel [lsort [array names $kind]] {
+        set list [lmap entry [lsort -integer -index 0 [set ${kind}($channel)]] {lindex $entry 1}]
+        set count [expr {int(ceil(double([llength $list]) / $size))}]
+        for {set index 0} {$index < $count} {incr index} {
+          lappend groups [lrange $list [expr {$index * [llength $list] / $count}] [expr {($index + 1) * [llength $list] / $count - 1}]]
+        }
       }
     }
     foreach group $groups {

@@ -156,7 +156,14 @@ if {$view eq "lib"} {
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$cell_corner.lib
   read_liberty $::env(SRAM_LIB)
   set repository [file dirname [file dirname [file normalize [info script]]]]
+  # The model is written without the SDC's driving cells: write_timing_model
+  # counts an input's driving cell into every arc from that input, the clock
+  # ports' arcs too, and the top drives the block with its own cells.
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell {args} {}
   read_sdc [file join $repository constraints func.sdc]
+  rename ::set_driving_cell ""
+  rename ::sdc_set_driving_cell ::set_driving_cell
   set_propagated_clock [all_clocks]
   if {$::env(SPEF) eq "none"} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

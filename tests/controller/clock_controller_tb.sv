@@ -9,6 +9,7 @@ module clock_controller_tb;
   localparam real ADC_PERIOD = 2.0 * ADC_HALF;
   localparam real PIX_PERIOD = 2.0 * PIX_HALF;
   localparam real SCAN_EN_DELAY = 150.0;
+  localparam real RESET_MINIMUM = 296.3;  // port minimum, eight clk_cfg periods
 
   int offset = 0;
   int errors = 0;
@@ -221,7 +222,7 @@ module clock_controller_tb;
     rst_cfg_n = 1'b0;
     #(50.0 + offset * 1.157);
     scan_mode = value;
-    #(SCAN_EN_DELAY);
+    #(RESET_MINIMUM);
     rst_cfg_n = 1'b1;
     #(40.0);
   endtask

@@ -7,6 +7,7 @@ module controller_routed_tb;
   localparam real CFG_PERIOD = 37.037;
   localparam real SCAN_PERIOD = 40.0;
   localparam real SCAN_EN_DELAY = 150.0;
+  localparam real RESET_MINIMUM = 296.3;  // port minimum, eight clk_cfg periods
   localparam real SETTLE = 40.0;
   localparam real LATENCY_TOLERANCE = 0.005;
   localparam real PAIR_TOLERANCE = 0.002;
@@ -423,7 +424,7 @@ module controller_routed_tb;
     scan_mode = value;
     if (value) func_to_shift++;
     else shift_to_func++;
-    #(SCAN_EN_DELAY);
+    #(RESET_MINIMUM);
     rst_cfg_n = 1'b1;
     #(40.0);
   endtask
