@@ -132,10 +132,15 @@ $(FLOW_BUILD)/cts_trial.odb: $(RESULTS)/3_place.odb $(FLOW_BUILD)/cts_trial.hash
 # corner's delays. The SDC views are the mode SDCs as read with the tree built.
 # The final database and GDS are named here by their full paths, which makes
 # them plain files and not the targets of the stage rules, so building the
-# views never starts a flow stage. make signoff builds the GDS first.
+# views never starts a flow stage. The final database is the ECO stage's
+# (below), which make signoff builds first.
 HANDOFF := $(FLOW_BUILD)/handoff
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_GDS := $(RESULTS)/6_final.gds
+ROUTED_ODB := $(RESULTS)/6_final.odb
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_BUILD)/reports/sky130hd/bonham_llr/$(ECO_VARIANT)
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_ODB = $(abspath $(FINAL_ODB))
 HANDOFF_GDS = $(abspath $(FINAL_GDS))
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
@@ -232,7 +237,7 @@ clock-report: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).s
 # the design's own checks on the routed layout, and then the sign-off command,
 # whose figures go to runs/signoff.csv. Every part runs even when an earlier
 # one fails.
-signoff: gds handoff
+signoff: final-eco handoff
 	status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FINAL_ODB) || status=1; \
@@ -240,7 +245,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory route-check || status=1; \
 	$(MAKE) --no-print-directory controller-routed || status=1; \
 	$(MAKE) --no-print-directory bench-seeds || status=1; \
-	signoff run signoff/bonham_llr.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/bonham_llr.toml -D results=$(ECO_RESULTS) -j $(NUM_CORES) --record || status=1; \
 	exit $$status
 
 # CHECKS
@@ -282,14 +287,16 @@ scan-shift:
 # against macro obstructions among them. Sign-off's routing check does not
 # read it (R9 left two met2 shorts with an SRAM, which it passed), so this
 # step fails on a missing report or any violation in it.
+# After an ECO the last report is that of its last session that routed.
 ROUTE_DRC ?= $(FLOW_BUILD)/reports/sky130hd/bonham_llr/base/5_route_drc.rpt
 
 .PHONY: route-check
 route-check:
-	@test -f $(ROUTE_DRC) || { echo "route check: $(ROUTE_DRC) not found"; exit 1; }
-	@count=$$(grep -c '^violation type' $(ROUTE_DRC)); \
-	echo "route check: $$count router violations in $(ROUTE_DRC)"; \
-	grep -A2 '^violation type' $(ROUTE_DRC) | head -30; \
+	@report=$$(ls -t $(ECO_REPORTS)/eco_*_drc.rpt 2>/dev/null | head -1); report=$${report:-$(ROUTE_DRC)}; \
+	test -f $$report || { echo "route check: $$report not found"; exit 1; }; \
+	count=$$(grep -c '^violation type' $$report); \
+	echo "route check: $$count router violations in $$report"; \
+	grep -A2 '^violation type' $$report | head -30; \
 	test $$count -eq 0
 
 # ROUTED CONTROLLER SIMULATION
@@ -313,28 +320,35 @@ bench-seeds:
 	SEEDS=$(BENCH_SEEDS) JOBS=$(NUM_CORES) tests/bench_seeds/run
 
 # ECO
-# A change on a routed database (ECO_ODB): slew and capacitance on signal
-# nets, and hold, repaired on extracted parasitics and routed again
-# incrementally. Each step names a mode and a corner and has an openroad
+# A change on a routed database (ECO_ODB): buffers beside SRAM pins that
+# break an antenna rule, slew and capacitance on signal nets, and hold,
+# repaired on extracted parasitics and routed again incrementally. Each step names a mode and a corner and has an openroad
 # session of its own, as sign-off times one corner at a time. A corner's
 # parasitics are extracted again only after a step that changed the design.
 # The last database becomes the variant's 6_1_fill.odb, from which the flow's
 # own final report and GDS steps run. The netlist and SDC are copied from
 # beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
-ECO_ODB ?= $(FINAL_ODB)
-ECO_VARIANT ?= eco
+ECO_ODB ?= $(ROUTED_ODB)
 # A slow step (func:slow) also repairs slew and capacitance. In run E2 that
 # repair sized its new buffers without wire parasitics and broke setup, so
 # the default steps repair hold only.
 ECO_STEPS ?= shift:fast capture:fast func:fast
-ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/$(ECO_VARIANT)
+ECO_INPUTS := flow/eco.tcl flow/global_route.tcl flow/padding.tcl $(SDC_INPUTS)
+$(FLOW_BUILD)/eco.hash: INPUTS = $(ECO_INPUTS)
 
-.PHONY: eco
+# make signoff takes the ECO stage's result, rebuilt when the routed
+# database or the stage's inputs change.
+.PHONY: eco final-eco
+final-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(FLOW_BUILD)/eco.hash
+	$(MAKE) --no-print-directory eco
+
 eco: $(SRAM_VIEWS)
 	@test -f $(ECO_ODB) || { echo "eco: $(ECO_ODB) not found"; exit 1; }
 	@test "$(abspath $(dir $(ECO_ODB)))" != "$(abspath $(ECO_RESULTS))" || { echo "eco: ECO_ODB lies in the ECO variant"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/eco_*.odb
+	rm -f $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/eco_*.odb $(ECO_REPORTS)/eco_*_drc.rpt
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc

@@ -72,6 +72,48 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# ANTENNA BUFFERS
+# An SRAM input at the end of a long met3 or met4 run breaks the side-area
+# rule, since the view gives the pin only 0.06 um2 of gate. In run R12 four
+# such nets kept their violations through five rounds of diodes. A buffer
+# beside the pin takes the long run onto a gate that diodes can protect and
+# leaves a short wire into the macro.
+set antenna_buffers 0
+if {$antenna_nets > 0} {
+  set antenna_report $::env(REPORTS_DIR)/eco_${mode}_${corner}_antennas.rpt
+  check_antennas -report_file $antenna_report
+  set handle [open $antenna_report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set offset [expr {4 * [$block getDbUnitsPerMicron]}]
+  foreach line $lines {
+    if {![regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master_name]} {
+      continue
+    }
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string map {\\ ""} $pin_name]]
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edges [list [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $offset}]] \
+      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $offset}]] \
+      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $offset - [$buffer_master getWidth]}] $y] \
+      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $offset}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+    incr antenna_buffers
+  }
+  puts "ECO $mode: $antenna_buffers antenna buffers beside SRAM pins"
+}
+
 # Slew and capacitance are judged at the slow corner, so only its sessions
 # repair them. The margins are smaller than the flow's margins on estimates,
 # since the parasitics are extracted. Note that the nets that repair creates
@@ -213,18 +255,62 @@ proc unmark_congested_guides {block} {
   return [llength $congested]
 }
 
+# On a reloaded database the router can stop on a pin of an untouched net
+# that has no access point (DRT-1231, run R12). That net loses its wire too,
+# and the route is run again. The pin is named only in the log.
+proc route_with_access_retries {block route_args} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set cleared {}
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return [llength $cleared]
+    }
+    if {![string match *DRT-1231* $message] || ![file readable $log]} {
+      error $message
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set found 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {$pin in $cleared} {
+        continue
+      }
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: wire of [$net getName] removed for $pin"
+      lappend cleared $pin
+      incr found
+    }
+    if {$found == 0} {
+      error "ECO: DRT-1231 with no new pin in $log"
+    }
+  }
+  error "ECO: DRT-1231 after $attempt attempts"
+}
+
 puts "ECO $mode: [unmark_congested_guides $block] congested guides unmarked"
-detailed_route {*}$route_args
+puts "ECO $mode: [route_with_access_retries $block $route_args] nets without pin access routed again"
 
 # Antenna repair stops at the count that the input had, or when a round
 # gains nothing. Leftovers of the route stage would otherwise cost a full
 # reroute each round.
 set antenna_count [check_antennas]
+if {$antenna_buffers > 0} {
+  set antenna_nets 0
+}
 set rounds 0
 while {$antenna_count > $antenna_nets && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   puts "ECO $mode: [unmark_congested_guides $block] congested guides unmarked"
-  detailed_route {*}$route_args
+  route_with_access_retries $block $route_args
   incr rounds
   set previous $antenna_count
   set antenna_count [check_antennas]
@@ -234,12 +320,46 @@ while {$antenna_count > $antenna_nets && $rounds < $::env(MAX_REPAIR_ANTENNAS_IT
 }
 puts "ECO $mode: $antenna_count antenna nets after $rounds rounds, $antenna_nets in the input"
 
+# LEFTOVER VIOLATIONS
+# The router can keep a short between a rerouted net and a wire it did not
+# touch through every iteration (25 shorts in run R12's ECO). Every net that
+# a violation names loses its wire, and the route is run again, at most
+# twice.
+proc report_violations {drc_report} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return [list [regexp -all -line {^violation type:} $text] $names]
+}
+lassign [report_violations $drc_report] violations names
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO $mode: $violations violations, wires of $cleared nets removed"
+  route_with_access_retries $block $route_args
+  lassign [report_violations $drc_report] violations names
+}
+
 # RESULT
 # A routing violation or an unrouted net fails the session, and the database
 # is then kept under another name for inspection.
-set report [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
 set routed [design_is_routed]
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -345,9 +345,12 @@ result [expr {$overlapping == 0}] macro_overlap "$overlapping overlapping macro 
 
 # SCAN CHAINS
 # Each chain is traced from scan_in to scan_out through buffers, inverter
-# pairs and lockup latches. A clock is followed back through buffers and
-# clock gates to the net that names its domain.
+# pairs and lockup latches. A clock is followed back through buffers,
+# inverters and clock gates to the net that names its domain, with the number
+# of inversions on the way. The trunk's two last inverters drive nets of their
+# own, so a domain is named by the controller's output and not by a trunk net.
 proc clock_root {net} {
+  set inversions 0
   for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -356,18 +359,21 @@ proc clock_root {net} {
       }
     }
     if {$driver eq ""} {
-      return [$net getName]
+      break
     }
     set master [[$driver getInst] getMaster]
     set cell [$master getName]
-    if {[regexp {__(clkbuf|buf|clkdlybuf|dlygate|sdlclkp|dlclkp)} $cell]} {
+    if {[regexp {__(clkbuf|buf|clkdlybuf|dlygate|sdlclkp|dlclkp|clkinv|inv)} $cell]} {
       set input [expr {[regexp {clkp} $cell] ? "CLK" : "A"}]
+      if {[regexp {__(clkinv|inv|bufinv)} $cell]} {
+        incr inversions
+      }
       set net [[[$driver getInst] findITerm $input] getNet]
     } else {
-      return [$net getName]
+      break
     }
   }
-  return [$net getName]
+  return "[$net getName] [expr {$inversions % 2 ? "inverted" : "true"}]"
 }
 
 proc next_stage {net} {
@@ -432,7 +438,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set root [clock_root [[$object findITerm CLK] getNet]]
     if {$previous_root ne "" && $root ne $previous_root && !$latched} {
-      lappend chain_problems "chain $chain changes domain at [$object getName] without a lockup latch"
+      lappend chain_problems "chain $chain changes domain at [$object getName] without a lockup latch ($previous_root to $root)"
     }
     set previous_root $root
     set latched 0

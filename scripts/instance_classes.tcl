@@ -144,9 +144,10 @@ foreach port {clk_adc clk_pix clk_cfg scan_clk} {
 set repair_prefix {^(place|wire|load_slew|max_cap|max_length|fanout|rebuffer|split|clone|gain)[0-9]+$}
 set clock_rules {
   {^(clk_adc|clk_pix|scan_clk)_port_buffer[0-9]*$} "port buffers"
-  {^clk_(adc|pix)_trunk_[0-9]+_driver$} "trunk inverters"
+  {^clk_(adc|pix)_trunk_[0-9]+(_[01])?_driver$} "trunk inverters"
   {^clk_(adc|pix)_cross_driver$} "cross buffers"
   {^clk_(adc|pix)_quadrant_[0-9]+_driver$} "quadrant buffers"
+  {^clk_(adc|pix)_repeater_[0-9]+_driver$} "repeaters"
   {^clk_(adc|pix)_branch_[0-9]+_[0-9]+_driver$} "branch buffers"
   {^clk_(adc|pix)_tap_[0-9]+_driver$} "tap buffers"
   {^clk_(adc|pix)_gate_[0-9]+_driver$} "clock gate feeds"
@@ -171,7 +172,10 @@ proc classify {inst} {
     return [list "tap, decap and fill" [string tolower $type]]
   }
   if {$type eq "CORE_ANTENNACELL" || [regexp {__diode} $master_name]} {
-    return [list "antenna diodes" "diodes"]
+    return [list "antenna repair" "diodes"]
+  }
+  if {[regexp {^eco_antenna_buffer_[0-9]+$} $name]} {
+    return [list "antenna repair" "buffers beside SRAM pins"]
   }
   if {[regexp {^scan_chain[0-9]+_lockup[0-9]+$} $name]} {
     return [list "lockup latches" "lockup latches"]
@@ -252,7 +256,7 @@ foreach inst [$block getInsts] {
 set classes {
   "synthesized logic" "scan flops" "lockup latches" "scan chain output buffers" "scan_en buffer tree"
   "scan_mode buffer tree" "clock distribution" "hold and delay cells" "repair buffers" "I/O port buffers"
-  "tie cells" "antenna diodes" "tap, decap and fill" "SRAM macros" "other"
+  "tie cells" "antenna repair" "tap, decap and fill" "SRAM macros" "other"
 }
 set master_classes {"synthesized logic" "scan flops" "clock distribution" "hold and delay cells" "repair buffers"}
 set total 0
