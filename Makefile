@@ -320,9 +320,10 @@ bench-seeds:
 	SEEDS=$(BENCH_SEEDS) JOBS=$(NUM_CORES) tests/bench_seeds/run
 
 # ECO
-# A change on a routed database (ECO_ODB): buffers beside SRAM pins that
-# break an antenna rule, slew and capacitance on signal nets, and hold,
-# repaired on extracted parasitics and routed again incrementally. Each step names a mode and a corner and has an openroad
+# A change on a routed database (ECO_ODB): slew and capacitance on signal
+# nets, and hold, repaired on extracted parasitics and routed again
+# incrementally. ECO_ANTENNA_BUFFERS=1 also puts a buffer beside each SRAM pin
+# that breaks an antenna rule (run E3 left shorts after it). Each step names a mode and a corner and has an openroad
 # session of its own, as sign-off times one corner at a time. A corner's
 # parasitics are extracted again only after a step that changed the design.
 # The last database becomes the variant's 6_1_fill.odb, from which the flow's
@@ -350,6 +351,8 @@ eco: $(SRAM_VIEWS)
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/eco_*.odb $(ECO_REPORTS)/eco_*_drc.rpt
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	@mkdir -p $(ECO_REPORTS)
+	cp $(subst /results/,/reports/,$(dir $(ECO_ODB)))scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc
 	input=$(abspath $(ECO_ODB)); \

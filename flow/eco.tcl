@@ -77,9 +77,11 @@ global_route -start_incremental
 # rule, since the view gives the pin only 0.06 um2 of gate. In run R12 four
 # such nets kept their violations through five rounds of diodes. A buffer
 # beside the pin takes the long run onto a gate that diodes can protect and
-# leaves a short wire into the macro.
+# leaves a short wire into the macro. In run E3 the buffers cleared all four
+# nets, but the rerouted nets kept 25 shorts with their neighbours in the
+# bottom channels, so the step runs only when ECO_ANTENNA_BUFFERS is 1.
 set antenna_buffers 0
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && [info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS) eq "1"} {
   set antenna_report $::env(REPORTS_DIR)/eco_${mode}_${corner}_antennas.rpt
   check_antennas -report_file $antenna_report
   set handle [open $antenna_report]
