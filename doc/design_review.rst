@@ -75,8 +75,9 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
      - trial tree after placement, then the project's clock script after the
        tree and after routing at both corners
-     - open: routed (run R6) at ss, clk_adc 3.48 ns and 0.46 ns skew (met),
-       clk_pix 4.20 ns and 1.10 ns skew; the fast corner meets both
+     - open: routed (run R12) at ss, clk_adc 3.43 to 4.30 ns with 0.87 ns
+       skew, clk_pix 3.58 to 4.47 ns with 0.90 ns skew; the fast corner
+       meets both
    * - DR-6
      - The writer divided by its own beat count and the reader counted beats
        from its own copy, one or two lines later. After a change from NTSC to
@@ -129,8 +130,11 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - open: global route ends with 227 tracks over in 221 gcells (run R5), 160
-       of them pin-edge gcells over the macros; vertical channel widened to 120 um
+     - open: global route ends with 514 tracks over in run R12, 163 report
+       entries at the macros' top edges, whose edge cells the router gives no
+       upward capacity; with the macro tops moved onto the 6.9 um grid a
+       trial on R12's database ended at 337, the rest in read channel B and
+       the middle write channel; vertical channel widened to 120 um
    * - DR-11
      - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
        the address pins is met only by a ``clkinv_16`` within 30 um, so 144
@@ -166,7 +170,8 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        synthesis settings alone move the count by about half. The placed-cell
        count against 35,000 is tracked, with ``TAPS`` as its parameter.
      - placed-cell count in each run record
-     - 46,092 placed (over), see run P2
+     - 52,274 placed in run R12; the plan's size is corrected from that run
+       (``plan.rst``, "Size")
 
 Further cases
 -------------

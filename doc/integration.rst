@@ -10,9 +10,10 @@ bonham-llr interface, and the function, floorplan and clocking in the
 bonham-llr plan. These notes give what the top must provide and what it can
 expect at the boundary.
 
-The block is not signed off. Every figure below is from run R9 (commit
-29faeb8), the last routed run, unless the text names another run. The open
-items are listed at the end.
+The block is not signed off. Every figure below is from run R12 (commit
+1dcd8bd), the final run, routed from synthesis and judged by ``make
+signoff``, unless the text names another run. The open items are listed at
+the end.
 
 Pins
 ----
@@ -20,7 +21,10 @@ Pins
 Signal pins are shapes 1.2 um deep from the die edge and 0.3 um wide, at a
 pitch of 10.88 um on met3 and 9.2 um on met2. ``flow/pins.tcl`` places them
 from the frozen outline, so they move only with it. The south edge has no
-pins. The positions below are those of run R9.
+pins. The positions below were measured on run R9. The floorplan and pin
+scripts have not changed since, and R12's floorplan check finds every port on
+its edge, layer and span, with ``clk_adc`` and ``clk_pix`` 0.34 um from
+mid-height.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +70,11 @@ The south-west corner of the die is kept free for the ADC trim fuse bank. It
 is a square of one fifth of the die height, from (0, 0) to
 (396.58, 396.58) um. The block has no rows, no cells and no met1 to met3
 shapes there (a hard placement blockage and routing obstructions on met1,
-met2 and met3). Only met4 and met5 may cross it. In run R9 the shapes over
-the square are the power grid's met4 and met5 straps, and no signal wire or
-cell of the block lies in it.
+met2 and met3). Only met4 and met5 may cross it. In run R12 the floorplan
+check finds no row, cell or met1 to met3 grid shape in the square, and the
+hand-off read-back finds no met1 to met3 shape in the GDS there. That the
+shapes over the square are only the power grid's met4 and met5 straps was
+measured on run R9 and not again on R12.
 
 The abstract leaves met1 to met3 open over the square for the fuse bank and
 its wiring. The fuse bank's own shapes must stay below met4.
@@ -87,7 +93,7 @@ straps themselves.
 
    * - pin
      - layer
-     - shapes in run R9
+     - shapes, as measured in run R9
    * - ``VPWR``
      - met5
      - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 38.08 to
@@ -97,10 +103,11 @@ straps themselves.
      - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 24.48 to
        1,955.68 um, each from x = 10.12 to 3,162.50 um
 
-The top connects to the straps on met5, since the abstract obstructs met4
-over the whole outline. We planned for a top that feeds them at least at both
-ends, on the west and east edges. Feeding them along their length as well
-only lowers the drop.
+The strap positions were not re-measured on R12. Its abstract read-back
+finds 72 shapes of each net on met5, as above. The top connects to the
+straps on met5, since the abstract obstructs met4 over the whole outline.
+We planned for a top that feeds them at least at both ends, on the west and
+east edges. Feeding them along their length as well only lowers the drop.
 
 IR drop
 ~~~~~~~
@@ -118,36 +125,36 @@ top should count.
    * - case
      - drop per rail
      - source
-   * - every met5 pin fed, 141 mW
-     - ``VPWR`` 1.13 mV (0.06%), ``VGND`` 0.83 mV
-     - sign-off ``ir``, run R9
+   * - every met5 pin fed, 145 mW
+     - ``VPWR`` 1.49 mV (0.08%), ``VGND`` 0.83 mV
+     - sign-off ``ir``, run R12
    * - fed at the west and east ends, 78 mW
      - 11.8 mV at the worst point
      - bonham-llr plan, "Power grid and IR drop"
-   * - fed at the west and east ends, 141 mW
-     - about 21 mV
-     - the plan's estimate scaled by the current of run R9, not run
+   * - fed at the west and east ends, 145 mW
+     - about 22 mV
+     - the plan's estimate scaled by the current of run R12, not run
 
-We therefore ask the top to reserve 21 mV of each rail's 54 mV for the block,
-which leaves 33 mV for the top's grid up to the strap ends. The share rests on
+We therefore ask the top to reserve 22 mV of each rail's 54 mV for the block,
+which leaves 32 mV for the top's grid up to the strap ends. The share rests on
 the power estimate below, whose SRAM part is itself an estimate.
 
 Power
 -----
 
-Sign-off's ``power`` check on run R9 ran the sustained PAL workload
+Sign-off's ``power`` check on run R12 ran the sustained PAL workload
 (``test=pal_workload,case=pal_long``, 1.216 ms) in func mode at
 tt_025C_1v80, with activity from a simulation without cell delays. Glitch
 power is therefore left out.
 
 ====================  ==============
-group                 run R9 (mW)
+group                 run R12 (mW)
 ====================  ==============
 SRAM macros           79.2
-clock network         31.0
+clock network         35.4
 sequential cells      19.6
-combinational cells   11.4
-total                 141.2
+combinational cells   11.0
+total                 145.1
 ====================  ==============
 
 The SRAM figure comes from the macros' typical-only Liberty views and is an
@@ -203,7 +210,8 @@ Insertion for chip-level balancing
 The table gives the clock arrival at the block's sinks, from its clock pin
 through the controller, with the extracted parasitics of each corner (ss at
 1.60 V and 100 C with maximum RC, ff at 1.95 V and -40 C with minimum RC).
-The figures come from ``make clock-report`` on run R9.
+The figures come from ``make clock-report`` on run R12, as ``make signoff``
+runs it.
 
 .. list-table::
    :header-rows: 1
@@ -212,63 +220,63 @@ The figures come from ``make clock-report`` on run R9.
    * - clock and sinks
      - mode
      - corner
-     - run R9, commit 29faeb8 (ns)
-   * - clk_adc, 3,812 sinks with 8 macro pins
+     - run R12, commit 1dcd8bd (ns)
+   * - clk_adc, 3,811 sinks with 8 macro pins
      - func, capture
      - ss
-     - 3.83 to 4.77, skew 0.94
+     - 3.43 to 4.30, skew 0.87
    * - clk_adc
      - func, capture
      - ff
-     - 1.38 to 1.77, skew 0.38
+     - 1.31 to 1.61, skew 0.30
    * - clk_pix, 1,898 sinks with 8 macro pins
      - func, capture
      - ss
-     - 3.73 to 4.60, skew 0.87
+     - 3.58 to 4.47, skew 0.90
    * - clk_pix
      - func, capture
      - ff
-     - 1.36 to 1.68, skew 0.32
+     - 1.34 to 1.67, skew 0.33
    * - clk_cfg, 69 sinks
      - func
      - ss
-     - 2.84 to 2.87, skew 0.02
+     - 2.89 to 2.92, skew 0.03
    * - clk_cfg
      - func
      - ff
      - 1.05 to 1.06, skew 0.01
-   * - scan_clk, 5,779 sinks with 16 macro pins
+   * - scan_clk, 5,778 sinks with 16 macro pins
      - shift
      - ss
-     - 5.32 to 6.92, skew 1.60
+     - 5.15 to 6.20, skew 1.05
    * - scan_clk
      - shift
      - ff
-     - 1.97 to 2.56, skew 0.60
+     - 1.89 to 2.32, skew 0.43
    * - scan_clk, cfg domain
      - capture
      - ss / ff
-     - 5.32 to 5.34 / 1.97 to 1.98
+     - 5.15 to 5.18 / 1.89 to 1.90
 
 The limits are 3.5 ns of insertion for clk_adc and clk_pix and 0.6 ns of
 skew within each domain in every mode. At ss both functional clocks miss
-them in run R9, and at ff they meet them. In shift each domain keeps the skew
-of its functional tree, so clk_adc's and clk_pix's domains miss the skew
-limit there too at ss. The clock report sets no limit across domains.
-Twelve sinks of each controller (its own registers and its reset
-synchronizer) hang on the port buffer ahead of the controller, at 0.32 ns
-(ss) and 0.12 ns (ff).
+them in run R12, and at ff they meet them. In shift each domain keeps the
+skew of its functional tree (0.87 ns for clk_adc's and 0.90 ns for clk_pix's
+at ss), so those two domains miss the skew limit there too at ss. The clock
+report sets no limit across domains. Twelve sinks of each controller (its
+own registers and its reset synchronizer) hang on the port buffer ahead of
+the controller, at 0.32 ns (ss) and 0.12 to 0.13 ns (ff).
 
 Port budgets count from the mean clock arrival at the block's port registers.
-Sign-off's ``clocks`` check gives these arrivals for run R9.
+Sign-off's ``clocks`` check gives these arrivals for run R12.
 
 =========================  ================  ==========  ==========  ==========
 clock (mode)               port registers    ss (ns)     tt (ns)     ff (ns)
 =========================  ================  ==========  ==========  ==========
-clk_adc (func, capture)    20                3.842       2.118       1.397
-clk_pix (func, capture)    40                3.759       2.084       1.381
-clk_cfg (func)             52                2.719       1.509       1.005
-scan_clk (shift)           16                5.813       3.258       2.138
+clk_adc (func, capture)    20                3.564       1.985       1.335
+clk_pix (func, capture)    40                3.635       2.027       1.363
+clk_cfg (func)             52                2.760       1.515       1.000
+scan_clk (shift)           16                5.358       3.020       2.007
 =========================  ================  ==========  ==========  ==========
 
 Resets
@@ -305,8 +313,8 @@ Test program
 The flow stitches eight chains by location after placement. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, with a ``dlxtn`` lockup latch wherever
 it passes from one domain to the next. The controllers' registers and the
-reset synchronizers are not scanned. The chains below are those of run R9,
-and the scan shift simulation passes through all eight on its routed
+reset synchronizers are not scanned. The chains below are those of run
+R12, and the scan shift simulation passes through all eight on its routed
 netlist.
 
 =====  ======  =================  ==============
@@ -315,10 +323,10 @@ chain  flops   domains            lockup latches
 0      719     clk_adc            0
 1      720     clk_adc            0
 2      719     clk_adc            0
-3      720     clk_adc            0
+3      719     clk_adc            0
 4      719     clk_adc            0
-5      719     clk_adc, clk_pix   1
-6      720     clk_pix            0
+5      720     clk_adc, clk_pix   1
+6      719     clk_pix            0
 7      719     clk_pix, clk_cfg   1
 =====  ======  =================  ==============
 
@@ -361,7 +369,7 @@ of the bonham-llr plan ("Test-program rules") and runs in this order.
 
 Through a capture pattern the register port stays idle and every reset
 stays high, and they change only between patterns. The controller
-simulations (RTL, and the routed cells at ss and ff on run R9) run the mode
+simulations (RTL, and the routed cells at ss and ff on run R12) run the mode
 changes, shifts and triggers of this program at several phase offsets, with
 each trigger high for 60 ns and 150 ns between a trigger's fall and the next
 step, with scan_clk both running and stopped.
@@ -371,8 +379,8 @@ Scan port timing
 
 In shift, ``scan_in`` has an input delay of 0 ns (min) to 16.0 ns (max) and
 ``scan_out`` an output delay of 0 ns to 16.0 ns, both on scan_clk and
-counted from the mean scan_clk arrival at the scan port registers (5.813 ns
-at ss in run R9, see above). In func and capture the tester ignores chain data,
+counted from the mean scan_clk arrival at the scan port registers (5.358 ns
+at ss in run R12, see above). In func and capture the tester ignores chain data,
 so both are bounded by a 40 ns maximum delay with no hold check.
 ``scan_out`` is the only output not driven straight from a flip-flop.
 
@@ -443,8 +451,8 @@ Hand-off views
 existing run into ``build/flow/handoff/`` and reads each one back. It never
 starts a flow stage. ``RESULTS`` (or ``FINAL_ODB`` and ``FINAL_GDS``) and
 ``HANDOFF`` point it at another run and folder. ``make signoff`` runs it after
-the GDS. Every view of run R9 read back when the read-back was added
-(commit 215343e).
+the GDS. In the ``make signoff`` run on R12 it wrote every view below and
+read each one back without a failure.
 
 .. list-table::
    :header-rows: 1
@@ -491,42 +499,52 @@ The integrator should note the following.
   arrivals above or from the timing models.
 - The timing models are made in func mode only. Shift and capture at the top
   need the netlist, the SPEF and the mode SDCs.
-- With the present script, the abstract of run R9 obstructs met1 to met3
-  over the outline less the keep-out and met4 over the whole outline. li1
-  and met5 carry no obstruction. The top must keep its own li1 out of the
-  outline. met5 holds only the supply straps.
+- The abstract of run R12 carries obstructions on met1 to met4 only, none
+  of them on met1 to met3 in the keep-out (read-back in ``make signoff``).
+  That met1 to met3 are obstructed over the rest of the outline and met4
+  over the whole of it was measured on run R9's abstract and not again on
+  R12. li1 and met5 carry no obstruction. The top must keep its own li1 out
+  of the outline. met5 holds only the supply straps.
 - Only the ss and ff corners are handed off. Sign-off also times tt.
 
 Open items
 ----------
 
 These stand in ``signoff/pending`` or in the run records, and each is a figure
-of run R9 unless stated.
+of run R12 unless stated.
 
-- The block is not signed off.
+- The block is not signed off. ``make signoff`` on R12 ends SIGNOFF OPEN,
+  with the antenna and electrical checks open, and the project's clock
+  report misses at ss. Setup and hold meet in every mode and corner, with the least
+  setup slack +0.73 ns (func and capture, ss) and the least hold slack
+  +0.022 ns (ff). The shift hold miss of R9 at ``scan_in[3]`` is gone,
+  with the ``scan_in`` delay cells in the layout.
 - Clock insertion and skew at ss miss their limits in func and capture.
-  clk_adc reaches 4.77 ns with 0.94 ns of skew and clk_pix 4.60 ns with
-  0.87 ns, against 3.5 ns and 0.6 ns. The fast corner meets both in every
-  mode.
-- Hold in shift misses at one endpoint, ``scan_in[3]`` into a scan data pin,
-  by 0.023 ns at tt and 0.053 ns at ff. The hold-only ECO run E2b on R9's
-  database brought it to +0.041 ns at ff, but DRC, LVS, antenna and routing
-  checks were not run on that layout.
-- Slew exceeds 0.5 ns on 291 pins at ss, mostly on the clock distribution's
-  quadrant nets and the antenna diodes on them (worst 1.33 ns) and on
-  ``scan_out`` (1.16 ns). One SRAM ``dout1`` pin carries 27.76 fF against
-  27.56 fF.
-- Seven nets break an antenna rule after three rounds of repair.
-- The detailed router's last report on R9 lists 2 violations, a met2 short
-  of one net with the obstruction of ``u_macro_r1_chroma``. DRC and LVS treat
-  the SRAM as a black box and did not see it, so R9's layout holds a short.
-  In the ECO run E2b on R9's database the router ended at 0 violations.
-- The flow at the head of ``main`` has changed the clock distribution and
-  the cells beside the scan ports since R9, and no routed run of it is
-  recorded. Its tree stage was run on R6's placement only (trial T12), and
-  run R10, which also moved registers and macros, stopped at global routing
-  with 27,604 tracks over.
-- The block places 51,707 instances against the planned 35,000.
+  clk_adc reaches 4.30 ns with 0.87 ns of skew and clk_pix 4.47 ns with
+  0.90 ns, against 3.5 ns and 0.6 ns. In shift the two domains keep the same
+  skew. The fast corner meets both in every mode.
+- Slew exceeds 0.5 ns on 200 pins at ss, 3 at tt and none at ff. Among them
+  are 133 antenna diode pins (worst 0.68 ns), 18 clock distribution pins
+  (worst the clk_pix repeaters' inputs, 0.84 ns), 17 placement buffers and
+  12 SRAM ``din0`` pins. No pin misses its capacitance or fanout limit.
+- Four nets break an antenna rule after five rounds of repair, three on SRAM
+  ``din0`` pins on met4 and one on a ``csb1`` pin on met3. The ECO trial E3
+  on R12's database cleared all four with buffers beside the pins, but the
+  router ended at 25 violations, all shorts, so nothing was written
+  (``runs/e3_eco_antenna.rst``).
+- Global routing of R12 ends 514 tracks over, and 163 of the 204 entries
+  of its congestion report lie in the cells at the macros' top edges. The
+  detailed router still reaches 0 violations. Run R13 (branch
+  ``trial-r13``), with the macro tops 0.1 um below the 6.9 um global-route
+  grid, reached 340 tracks over at global routing (``runs/r13_route.rst``).
+  It routed to 0 violations with 5 antenna nets, and was not signed off.
+- Sign-off's routing check does not read the detailed router's own report.
+  On R9 it passed a layout whose router report listed a met2 short against
+  the obstruction of ``u_macro_r1_chroma``, which DRC and LVS cannot see
+  inside the black-box SRAM, so R9's layout holds a short. ``make
+  route-check`` stands in for it and reads 0 violations on R12.
+- The block places 52,274 cells against the 35,000 first planned. The
+  plan's "Size" section now derives 52,000 from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'
   typical-only views and are estimates.
 - ``scan_en``'s delay to the scan-enable pins is not timed in any mode.

@@ -929,6 +929,34 @@ starting utilization     44.9%
 After freeze, the outline changes only with the RTL, and an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
+Size
+~~~~
+
+The plan counted about 35,000 placed cells, from an early estimate of the
+logic. The routed run R12 places 52,274 (``scripts/instance_classes.tcl``):
+
+==============================  ======  ==================================
+class                           cells   source
+==============================  ======  ==================================
+synthesized logic               32,395  ABC's delay mapping at ``TAPS`` 8
+scan flops and lockup latches   5,756   one scan flop per register
+scan trees and chain buffers    220     scan_en, scan_mode, chain ends
+clock distribution              2,158   trunks, taps, tree builder
+hold and delay cells            619     hold repair and balancing
+repair buffers                  9,088   placement, wire and slew repair
+antenna diodes                  1,889   five antenna rounds
+ports and ties                  149
+total                           52,274
+==============================  ======  ==================================
+
+The planned size is therefore 52,000 cells: the synthesized netlist of
+38,151 cells, plus 37% for the physical classes. The repair buffers are the
+largest of these. 7,585 come from the repair of slew, capacitance and
+wire length inside timing-driven placement, which the flow keeps. Run R10 dropped them and ended at 44,830 cells before
+the tree, but that run also moved registers and did not route, so the
+saving is not measured on a routed layout. The outline was frozen from
+run P3's placed cell area (435,350 um2) and holds R12's 512,151 um2 at 46%.
+
 Clock distribution
 ------------------
 
@@ -992,7 +1020,8 @@ same cells:
   inverters, each driving one repeater;
 - a ``clkbuf_16`` repeater, among its taps when they lie within 700 um of the
   trunk's end and halfway to them when they lie further, driving three taps,
-  or two beyond 700 um;
+  or two beyond 700 um, all in one channel (the channel between two macro
+  rows, or the side of the array);
 - a ``clkbuf_16`` tap buffer in the middle of each tap of at most 100 sinks
   and 300 um;
 - the tree builder's root and leaf buffers.
@@ -1031,7 +1060,16 @@ total                                     3.20
 
 The far repeaters, whose taps lie up to 1.3 mm beyond them, take up to
 0.6 ns more than their budget, and the balancing delay cells bring the near
-taps up to them. Trials T1 to T12 (``runs/t1_clock_trials.rst``) found no
+taps up to them.
+
+Run R12 (commit 1dcd8bd) routed this distribution on R9's placement. On its
+extracted parasitics at ss, clk_adc reaches its sinks in 3.43 to 4.30 ns
+(skew 0.87 ns) and clk_pix in 3.58 to 4.47 ns (skew 0.90 ns), against 3.5 ns
+and 0.6 ns. At ff both domains meet the limits (1.31 to 1.61 ns and 1.34 to
+1.67 ns). The tree stage's estimate for the same structure on the same
+placement was 3.63 to 3.99 ns and 3.76 to 4.14 ns, so the routed wires add
+about 0.3 ns to the latest sinks and 0.5 ns of skew. The distribution as
+built misses the insertion and skew limits at ss (``signoff/pending``). Trials T1 to T12 (``runs/t1_clock_trials.rst``) found no
 structure that meets both the 0.5 ns slew limit and the 3.5 ns insertion
 limit at ss on this outline. Repeaters closer to the far taps bring the slew
 down and add a stage, and fewer stages leave single wires of up to 1.8 mm.

@@ -141,15 +141,48 @@ out. Area is the standard-cell area without macros.
      - 268 router after the third pass (stopped)
      - not read
      - not read
+   * - R12
+     - 1dcd8bd
+     - routed, GDS, full sign-off, recorded
+     - +0.73 (setup, ss, whole design)
+     - 0
+     - meets in every mode (+0.022 at ff)
+     - 514 tracks
+     - 0 router, 0 DRC markers
+     - 52,274 placed
+     - 512,151
+   * - R12b
+     - 1dcd8bd, macros 1.27 um above the grid
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 480 tracks
+     - not run
+     - not counted
+     - not read
+   * - R13
+     - 498d372 (branch trial-r13), macro tops 0.1 um below the grid
+     - routed, GDS
+     - not read
+     - not read
+     - not read
+     - 340 tracks
+     - 0 router, 5 antenna nets; sign-off not run
+     - not counted
+     - not read
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
 ECO stage, ``make eco``, on R9's routed database: hold only, it closed shift
 hold and routed to 0 violations. Trials T1 to T12 (``t1_clock_trials.rst``)
-compared clock distributions at the tree stage on R6's placement.
+compared clock distributions at the tree stage on R6's placement, and T13
+(in ``r12_signoff.rst``) grouped the repeaters' taps by channel on R9's.
+Run E3 (``e3_eco_antenna.rst``) tried buffers beside the SRAM pins that R12
+left over the antenna rule, and could not route them without shorts.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
-``r10_global_route.rst``, ``r11_route.rst``, ``t1_clock_trials.rst``, ``e1_eco_trial.rst``,
-``e2_eco_stage.rst``.
+``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
+``t1_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.

@@ -2,34 +2,47 @@
 
 bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
 
-![Routed layout, run R9](runs/r9_routed.png)
-
-The block is **not signed off**, and this is not a release. R9 (commit 29faeb8) is the last routed run, and the figures below are from it unless a row names another run. Its open items stand in `signoff/pending`. The head of `main` differs from R9 in three ways that no routed run has checked: the DR-19 fix in the RTL (commit e6f856b, named by the review finding), the clock distribution of trial T12 with a repeater on every quadrant branch (`runs/t1_clock_trials.rst`), and buffers beside the scan ports. Run R10 took these with registers moved to their domain's side of the array and stopped at global routing with 27,604 tracks over (`runs/r10_global_route.rst`). The outline is frozen with the RTL (die 3,172.62 x 1,982.88 um, derivation in `doc/plan.rst`, "Frozen outline"), and an RTL change after freeze needs a reason from a report, a review finding or a failing test, named in its commit.
+![Routed layout, run R12](runs/r12_routed.png)
 
 ## Targets and results
 
+Figures are those of run R12, routed from synthesis at commit 1dcd8bd (`runs/r12_signoff.rst`), unless a row names another run.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, 376d93a |
-| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, 376d93a |
-| read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, all runs, 376d93a |
-| line and branch coverage | 90% each | 99.1% / 98.3% | sign-off `coverage`, run R9, 29faeb8 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, on 0fd59c5 |
-| setup slack, func and capture, ss / ff | no negative slack | +1.07 / +5.32 ns | sign-off `slack`, run R9 (`runs/r9_signoff.rst`), 29faeb8 |
-| hold slack, func and capture, ss / ff | no negative slack | +0.40 / +0.08 ns | sign-off `slack`, run R9 |
-| setup and hold slack, shift, ss / ff | no negative slack | setup +6.19 / +9.59 ns, hold +0.16 / -0.053 ns, one endpoint at tt and ff (open) | sign-off `slack`, run R9 |
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R12 |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R12 |
+| read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, every run |
+| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R12 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R12 |
+| setup slack, func and capture, ss / tt / ff | no negative slack | +0.73 / +3.97 / +4.83 ns, TNS 0 | sign-off `slack`, run R12, 1dcd8bd |
+| hold slack, func and capture, ss / tt / ff | no negative slack | +0.36 / +0.093 / +0.022 ns | sign-off `slack`, run R12 |
+| setup and hold slack, shift, ss / tt / ff | no negative slack | setup +6.88 / +9.06 / +9.98 ns, hold +0.36 / +0.093 / +0.022 ns | sign-off `slack`, run R12 |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,172.62 x 1,982.88 um (frozen) | run P3, d200853 |
-| placed instances | about 35,000 | 51,707 with the trees and repair (open) | sign-off `placement`, run R9 |
-| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | run R9, `make scan-shift` |
-| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.77 / 4.60 ns in R9 (open); 3.72 / 4.47 ns in R7, 23de1d2; 3.80 / 3.78 ns in R10 at the tree stage (estimate) | `make clock-report`, runs R9 and R7; R10 record |
-| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.94 / 0.87 / 0.02 ns in R9 (open); 0.44 / 1.11 / 0.02 ns in R7 | `make clock-report`, runs R9 and R7 |
-| static IR drop per rail | 3% | 0.06% (1.13 mV), all met5 pins fed | sign-off `ir`, run R9 |
-| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R9 |
-| detailed router violations | none | 2, a met2 short of one net with an SRAM obstruction (open) | `make route-check`, run R9 |
-| global route overflow | none | 403 tracks in R9 (open); 27,604 in R10 | global route report, runs R9 and R10 |
-| antennas | clean | 7 nets over (open) | sign-off `antenna`, run R9 |
+| placed instances | about 35,000 | 52,274 (open) | `scripts/instance_classes.tcl`, run R12 |
+| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R12 |
+| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.30 / 4.47 ns (open) | `make clock-report`, run R12 |
+| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.87 / 0.90 / 0.03 ns (open) | `make clock-report`, run R12 |
+| clock insertion and skew at ff | as above | 1.61 / 1.67 ns, skew 0.30 / 0.33 ns | `make clock-report`, run R12 |
+| slew, capacitance, fanout | Liberty and SDC limits | 200 slew pins at ss, 3 at tt, 0 at ff (open); no capacitance or fanout miss | sign-off `electrical`, run R12 |
+| static IR drop per rail | 3% | 0.08% (1.49 mV), all met5 pins fed | sign-off `ir`, run R12 |
+| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R12 |
+| detailed router violations | none | 0 | `make route-check`, run R12 |
+| global route overflow | none | 514 tracks (open); 340 in run R13 with the macro tops on the routing grid | runs R12 and R13 |
+| antennas | clean | 4 nets (open) | sign-off `antenna`, run R12 |
+| power, PAL workload at tt | estimate | 145 mW, 79 mW of it in the SRAMs | sign-off `power`, run R12 |
 
-Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
+## Release 1.0
+
+Release 1.0 is the block as routed in run R12 (flow commit 1dcd8bd, judged by `make signoff` at commit 677a103, whose ECO stage found nothing to change). **The block is not signed off.** `signoff run signoff/bonham_llr.toml --release` on that layout gives SIGNOFF FAIL (28 checks pass; antenna and electrical fail, since the release bars allow no open item), and the ordinary run gives SIGNOFF OPEN, with antenna and electrical open. Function, coverage, mutants, setup and hold in every mode and corner, DRC, LVS, IR drop, the hand-off views and the controller simulation on the routed layout pass. These items are open, each with its figure in `signoff/pending` and its cause in `runs/r12_signoff.rst`:
+
+- Clock insertion and skew at ss miss in func and capture: clk_adc 3.43 to 4.30 ns with 0.87 ns of skew and clk_pix 3.58 to 4.47 ns with 0.90 ns, against 3.5 ns and 0.6 ns. The controller and the trunk take 1.7 ns before the distribution starts, and trials T1 to T13 found no structure that meets both the slew and the insertion limit on this outline. The fast corner meets both.
+- Slew exceeds 0.5 ns on 200 pins at ss and 3 at tt (none at ff): 133 antenna diode pins on nets that were repaired before the diodes were placed, 18 pins of the clock distribution (worst 0.84 ns at the clk_pix repeaters' inputs), 17 placement buffers, 12 SRAM data pins and 20 others.
+- Four SRAM input nets break an antenna rule after five rounds of diodes. Buffers beside the pins cleared them in the ECO trial E3, which then could not route without shorts.
+- Global routing ends 514 tracks over. Detailed routing ends with 0 violations.
+- The block places 52,274 cells against the planned 35,000; the plan is corrected from this run (`doc/plan.rst`, "Size").
+
+Figures from the SRAM paths and the power figure rest on the macros' typical-only Liberty and are estimates.
 
 ## Tools
 
@@ -49,9 +62,9 @@ This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, 
 make signoff
 ```
 
-This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change), writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check and the scan shift simulation on the routed layout, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`.
+This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation, the router check and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads, and the figures above were made at eight threads.
 
-Sign-off's routing check does not read the detailed router's own violation report, and on run R9 it passed a layout whose router report lists a met2 short with an SRAM, which the DRC and LVS decks cannot see inside the black-box macro. `make route-check`, run by `make signoff`, stands in and fails on any violation in that report; the item stays open in `signoff/pending`.
+Sign-off's routing check does not read the detailed router's own violation report, and on run R9 it passed a layout whose router report lists a met2 short with an SRAM, which the DRC and LVS decks cannot see inside the black-box macro. `make route-check`, run by `make signoff`, stands in and fails on any violation in the last router report; the item stays open in `signoff/pending` as a fault of the tool.
 
 `make handoff` does the views and their read-back alone, from the routed database and GDS of an existing run, and never starts a flow stage. `FINAL_ODB`, `RESULTS` and `HANDOFF` point it at another run and folder, and the read-back logs go to `readback/` in that folder.
 
