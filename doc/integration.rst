@@ -537,7 +537,7 @@ of run R12 unless stated.
   detailed router still reaches 0 violations. Run R13 (branch
   ``trial-r13``), with the macro tops 0.1 um below the 6.9 um global-route
   grid, reached 340 tracks over at global routing (``runs/r13_route.rst``).
-  It routed to 0 violations with 5 antenna nets, and was not signed off.
+  It routed to 0 violations with 5 antenna nets and 279 slew pins at ss.
 - Sign-off's routing check does not read the detailed router's own report.
   On R9 it passed a layout whose router report listed a met2 short against
   the obstruction of ``u_macro_r1_chroma``, which DRC and LVS cannot see

@@ -163,12 +163,12 @@ out. Area is the standard-cell area without macros.
      - not read
    * - R13
      - 498d372 (branch trial-r13), macro tops 0.1 um below the grid
-     - routed, GDS
-     - not read
-     - not read
-     - not read
+     - routed, GDS, partial sign-off
+     - +0.65 (setup, ss, func)
+     - 0
+     - meets in every mode (+0.072 at ff)
      - 340 tracks
-     - 0 router, 5 antenna nets; sign-off not run
+     - 0 router, 0 DRC markers, 5 antenna nets
      - not counted
      - not read
 

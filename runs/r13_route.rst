@@ -31,9 +31,29 @@ The first route reached 0 violations after nine passes (R12: twelve). The
 five antenna rounds found 508, 75, 33, 15 and 11 nets, each rerouted to 0
 violations, and 5 nets remained (R12: 4). The run went on to GDS.
 
+Sign-off, in part
+-----------------
+
+``signoff run ... --only slack,electrical,antenna,routing,drc,lvs`` on R13's
+results, fourteen threads:
+
+======================  ===========================  ===========================
+check                   R13                          R12
+======================  ===========================  ===========================
+setup, func, ss / ff    +0.65 / +5.28 ns             +0.73 / +4.83 ns
+hold, every mode,       +0.26 / +0.11 / +0.072 ns    +0.36 / +0.093 / +0.022 ns
+ss / tt / ff
+slew pins, ss / tt      279 / 6                      200 / 3
+antenna                 5 nets, SRAM din0 on met4    4 nets
+routing, DRC, LVS       pass                         pass
+======================  ===========================  ===========================
+
+The worst slew pins are again the clk_pix repeaters' inputs (0.82 ns).
+
 Not run
 -------
 
-Sign-off, the clock report and the own checks were not run on R13, so its
-timing, slew and clock figures are not known. The change is on branch
-``trial-r13`` and not on ``main``, whose release is R12.
+The clock report, the own checks, the bench and the rest of sign-off were
+not run on R13. The change is on branch ``trial-r13`` and not on ``main``,
+whose release is R12: R13 clears the edge overflow but not the channels,
+and has more slew and antenna misses than R12.
