@@ -92,9 +92,24 @@ set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.45
   sky130_fd_sc_hd__clkbuf_2 0.25
 }
+# The cells stand beside the loads of the mux's net, the tree's root buffer,
+# and the mux drives the wire to them. In run R15 they stood at the mux, and
+# the last one drove 252 um to the root buffer with 0.60 ns of slew at ss.
 set dbu [$block getDbUnitsPerMicron]
-lassign [$mux getLocation] x y
-set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set load_xs {}
+set load_ys {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend load_xs $x
+    lappend load_ys $y
+  }
+}
+if {[llength $load_xs] == 0} {
+  error "Shift balance: the cfg clock mux drives no load"
+}
+set location [list [expr {[tcl::mathop::+ {*}$load_xs] / double([llength $load_xs]) / $dbu}] \
+  [expr {[tcl::mathop::+ {*}$load_ys] / double([llength $load_ys]) / $dbu}]]
 set inserted 0
 set added 0.0
 set remaining $gap
@@ -124,6 +139,13 @@ detailed_placement
 # SHIFT HOLD
 # The flow's repair runs in func, where the paths between domains are
 # crossings without a hold check. In shift they are paths of scan_clk.
+# This session sees no functional setup, so its hold cells are the short
+# delay cells and buffers only. In run R15 it put a dlygate4sd3_1 (1.21 ns at
+# ss, 0.34 ns at ff) ahead of u_line_handoff.descriptor_out[8], whose shift
+# hold path from the clk_adc entry register lacked 0.02 ns of the margin, and
+# that cell made the one functional setup miss at ss (-0.272 ns).
+set_dont_use {sky130_fd_sc_hd__dlygate4sd2_* sky130_fd_sc_hd__dlygate4sd3_* sky130_fd_sc_hd__dlymetal6s4s_*
+  sky130_fd_sc_hd__dlymetal6s6s_* sky130_fd_sc_hd__clkdlybuf4s*}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
