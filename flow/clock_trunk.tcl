@@ -13,6 +13,8 @@ set quadrant_loads 3
 set far_loads 2
 set repeat_distance [expr {700 * $dbu}]
 set hop_length [expr {550 * $dbu}]
+set branch_loads 4
+set ::grid_step [expr {10 * $dbu}]
 set tap_sinks 100
 set tap_span [expr {300 * $dbu}]
 set single_join [expr {100 * $dbu}]
@@ -61,6 +63,87 @@ proc free_point {x y} {
 # Buffer or inverter at a point, driving a new net unless one is given. The
 # cell takes the net's name with _driver, since a netlist cannot give a cell
 # and a wire one name.
+# PATHS AROUND THE MACROS
+# A breadth-first search over a grid of grid_step from one point gives the
+# shortest rectilinear path from it to any point that keeps out of every
+# obstacle and its margin.
+proc grid_cell {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set i [expr {min(max(int(($x - [$core xMin]) / $::grid_step), 0), $::grid_columns - 1)}]
+  set j [expr {min(max(int(($y - [$core yMin]) / $::grid_step), 0), $::grid_rows - 1)}]
+  return "$i,$j"
+}
+
+proc grid_point {cell} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [split $cell ,] i j
+  return [list [expr {[$core xMin] + round(($i + 0.5) * $::grid_step)}] [expr {[$core yMin] + round(($j + 0.5) * $::grid_step)}]]
+}
+
+proc grid_paths {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set ::grid_columns [expr {int(ceil(double([$core dx]) / $::grid_step))}]
+  set ::grid_rows [expr {int(ceil(double([$core dy]) / $::grid_step))}]
+  array unset ::grid_blocked
+  foreach box $::trunk_obstacles {
+    lassign [split [grid_cell [expr {[$box xMin] - $::trunk_margin}] [expr {[$box yMin] - $::trunk_margin}]] ,] i0 j0
+    lassign [split [grid_cell [expr {[$box xMax] + $::trunk_margin}] [expr {[$box yMax] + $::trunk_margin}]] ,] i1 j1
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        set ::grid_blocked($i,$j) 1
+      }
+    }
+  }
+  array unset ::grid_parent
+  set start [grid_cell $x $y]
+  set ::grid_parent($start) ""
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    lassign [split $cell ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $::grid_columns || $nj >= $::grid_rows} {
+        continue
+      }
+      set next "$ni,$nj"
+      if {[info exists ::grid_parent($next)] || [info exists ::grid_blocked($next)]} {
+        continue
+      }
+      set ::grid_parent($next) $cell
+      lappend queue $next
+    }
+  }
+}
+
+# Points of the path from the search's start to the reached cell nearest x y
+proc grid_path {x y} {
+  set target [grid_cell $x $y]
+  if {![info exists ::grid_parent($target)]} {
+    set best ""
+    foreach cell [array names ::grid_parent] {
+      lassign [grid_point $cell] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cell]
+      }
+    }
+    set target [lindex $best 1]
+  }
+  set cells {}
+  for {set cell $target} {$cell ne ""} {set cell $::grid_parent($cell)} {
+    lappend cells $cell
+  }
+  return [lmap cell [lreverse $cells] {grid_point $cell}]
+}
+
+proc grid_path_length {path} {
+  return [expr {([llength $path] - 1) * $::grid_step}]
+}
+
 proc add_buffer {master input_net point name {net ""}} {
   set block [ord::get_db_block]
   lassign [free_point {*}$point] x y
@@ -218,9 +301,7 @@ foreach clock {clk_adc clk_pix} {
   set quadrant_nets 0
   set repeaters 0
   set tap_count 0
-  set chain_counts {}
   set quadrant_groups {}
-  set quadrant_reaches {}
   foreach quadrant [lsort [array names quadrants]] {
     # Taps and lone sinks
     set taps {}
@@ -249,18 +330,18 @@ foreach clock {clk_adc clk_pix} {
         lset taps [lindex $nearest 1] end+1 $single
       }
     }
-    # Quadrant, repeater and tap buffers
-    # Each tap buffer stands in the middle of its tap, and quadrant buffers at
-    # the trunk's end reach them. With the tap buffers at the quadrant's
-    # centre, more than 100 tap wires ran out of four points in the channels
-    # in run R3. Each quadrant buffer drives a chain of repeaters (below),
-    # whose last drives three taps, or two taps more than 700 um from the
-    # trunk's end, so every path has the same stages. In runs R6 to R9 quadrant buffers drove up to six taps up to a millimetre
-    # away on single wires, up to 0.87 pF with 1.27 ns of slew at ss. A tree
-    # of branch buffers that cut the taps into equal slices (trial T1) made
-    # each path two stages of 0.4 to 0.8 ns, and ended 0.8 ns later.
+    # Group and tap buffers
+    # Each tap buffer stands in the middle of its tap. With the tap buffers at
+    # the quadrant's centre, more than 100 tap wires ran out of four points in
+    # the channels in run R3. A group buffer drives three taps, or two taps
+    # more than 700 um from the trunk's end, and every group hangs on a branch
+    # (below), so every path has the same stages. In runs R6 to R9 quadrant
+    # buffers drove up to six taps up to a millimetre away on single wires,
+    # up to 0.87 pF with 1.27 ns of slew at ss. A tree of branch buffers that
+    # cut the taps into equal slices (trial T1) made each path two stages of
+    # 0.4 to 0.8 ns, and ended 0.8 ns later.
     #
-    # A repeater's taps share one channel. In run R11 repeaters that fed taps
+    # A group's taps share one channel. In run R11 repeaters that fed taps
     # on both sides of a macro row left 266 tracks of clock overflow in cells
     # inside the macros at global routing.
     array unset near
@@ -286,46 +367,81 @@ foreach clock {clk_adc clk_pix} {
         }
       }
     }
-    # Repeaters in series
-    # Every path of a clock takes the same number of repeaters, enough that
-    # no wire from the quadrant buffer to the last repeater spans more than
-    # hop_length on the way to the farthest group. Near groups get theirs
-    # spread up to the group, far groups short of it by one hop. In run R12
-    # one repeater halfway to the far groups left 820 um quadrant wires of up
-    # to 0.51 pF and 0.84 ns of slew at ss, and repeater wires of 930 um.
-    set reaches {}
+    lappend quadrant_groups $groups
+  }
+
+  # BRANCHES
+  # The groups of a quadrant that share a channel hang, up to branch_loads
+  # at a time in channel order, on one branch buffer in their midst, and
+  # each group's own buffer drives its taps. In run R15 every group had its
+  # own chain of four repeaters from the trunk's end, and its wire: about 57
+  # a clock crossed the array through W1, A and B, made more than half of
+  # the global-route overflow there, and the router detoured clk_pix chains
+  # around the array (a 520 um hop became 1.9 mm of wire, 0.45 pF and
+  # 0.74 ns of slew at ss).
+  set branches {}
+  foreach groups $quadrant_groups {
+    array unset by_channel
     foreach group $groups {
       set group_points [concat {*}$group]
       set group_x [expr {round([tcl::mathop::+ {*}[lmap point $group_points {lindex $point 1}]] / double([llength $group_points]))}]
       set group_y [expr {round([tcl::mathop::+ {*}[lmap point $group_points {lindex $point 2}]] / double([llength $group_points]))}]
-      lappend reaches [list $group_x $group_y [expr {abs($group_x - [lindex $middle 0]) + abs($group_y - [lindex $middle 1])}]]
+      set channel [channel_of $group_x $group_y]
+      set order [expr {$channel in {west east} ? $group_y : $group_x}]
+      lappend by_channel($channel) [list $order $group $group_x $group_y]
     }
-    lappend quadrant_groups $groups
-    lappend quadrant_reaches $reaches
-    lappend chain_counts [expr {max(1, int(ceil(double([tcl::mathfunc::max 0 {*}[lmap reach $reaches {lindex $reach 2}]]) / $hop_length)) - 1)}]
-  }
-  set chain [tcl::mathfunc::max {*}$chain_counts]
-  foreach quadrant [lsort [array names quadrants]] groups $quadrant_groups reaches $quadrant_reaches {
-    foreach group $groups reach $reaches {
-      lassign $reach group_x group_y distance
-      set quadrant_net [add_buffer $::trunk_buffer [lindex $ends [expr {$quadrant_nets % 2}]] $middle "${clock}_quadrant_$quadrant_nets"]
-      set parts [expr {$distance <= $chain * $hop_length ? $chain : $chain + 1}]
-      for {set step 1} {$step <= $chain} {incr step} {
-        set fraction [expr {double($step) / $parts}]
-        set repeater_point [list [expr {round([lindex $middle 0] + ($group_x - [lindex $middle 0]) * $fraction)}] \
-          [expr {round([lindex $middle 1] + ($group_y - [lindex $middle 1]) * $fraction)}]]
-        set name [expr {$step == $chain ? "${clock}_repeater_$quadrant_nets" : "${clock}_repeater_${quadrant_nets}_$step"}]
-        set quadrant_net [add_buffer $::trunk_buffer $quadrant_net $repeater_point $name]
-        lappend tap_buffers [$block findInst "${name}_driver"]
-        incr repeaters
+    foreach channel [lsort [array names by_channel]] {
+      set list [lsort -integer -index 0 $by_channel($channel)]
+      set count [expr {int(ceil(double([llength $list]) / $branch_loads))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set slice [lrange $list [expr {$index * [llength $list] / $count}] [expr {($index + 1) * [llength $list] / $count - 1}]]
+        set branch_x [expr {round([tcl::mathop::+ {*}[lmap entry $slice {lindex $entry 2}]] / double([llength $slice]))}]
+        set branch_y [expr {round([tcl::mathop::+ {*}[lmap entry $slice {lindex $entry 3}]] / double([llength $slice]))}]
+        lappend branches [list [lmap entry $slice {lrange $entry 1 3}] [free_point $branch_x $branch_y]]
       }
-      incr quadrant_nets
+    }
+  }
+
+  # Repeaters in series
+  # Every branch takes the same number of repeaters, the last of them its
+  # branch buffer, enough that no hop spans more than hop_length along the
+  # shortest path around the macros to the farthest branch. The repeaters
+  # stand at equal steps along that path. In run R15 they stood on the
+  # straight line to their group and were pushed out of the macros, which
+  # left hops of 140 to 520 um on one chain.
+  grid_paths [lindex $middle 0] [lindex $middle 1]
+  set paths [lmap branch $branches {grid_path {*}[lindex $branch 1]}]
+  set longest [tcl::mathfunc::max {*}[lmap path $paths {grid_path_length $path}]]
+  set chain [expr {max(1, int(ceil(double($longest) / $hop_length)))}]
+  set branch_count 0
+  set groups_built 0
+  foreach branch $branches path $paths {
+    set quadrant_net [add_buffer $::trunk_buffer [lindex $ends [expr {$quadrant_nets % 2}]] $middle "${clock}_quadrant_$quadrant_nets"]
+    incr quadrant_nets
+    for {set step 1} {$step <= $chain} {incr step} {
+      set point [lindex $path [expr {round(double($step) / $chain * ([llength $path] - 1))}]]
+      if {$step == $chain} {
+        set point [lindex $branch 1]
+      }
+      set name "${clock}_branch_${branch_count}_$step"
+      set quadrant_net [add_buffer $::trunk_buffer $quadrant_net $point $name]
+      lappend tap_buffers [$block findInst "${name}_driver"]
+      incr repeaters
+    }
+    incr branch_count
+    set branch_net $quadrant_net
+    foreach entry [lindex $branch 0] {
+      lassign $entry group group_x group_y
+      set name "${clock}_repeater_$groups_built"
+      set group_net [add_buffer $::trunk_buffer $branch_net [list $group_x $group_y] $name]
+      lappend tap_buffers [$block findInst "${name}_driver"]
+      incr groups_built
       foreach tap $group {
         set tap_xs [lmap point $tap {lindex $point 1}]
         set tap_ys [lmap point $tap {lindex $point 2}]
         set tap_point [list [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$tap_xs]) / 2}] \
           [expr {([tcl::mathfunc::min {*}$tap_ys] + [tcl::mathfunc::max {*}$tap_ys]) / 2}]]
-        set tap_net [add_buffer $::trunk_buffer $quadrant_net $tap_point "${clock}_tap_$tap_count"]
+        set tap_net [add_buffer $::trunk_buffer $group_net $tap_point "${clock}_tap_$tap_count"]
         incr tap_count
         lappend tap_buffers [$block findInst "[$tap_net getName]_driver"]
         lappend cts_clock_nets [$tap_net getName]
@@ -350,10 +466,10 @@ foreach clock {clk_adc clk_pix} {
     lappend ::trunk_tree_nets($clock) [[[[$iterm getInst] findITerm GCLK] getNet] getName]
   }
 
-  puts [format "Clock trunk: %s from %s, %d sinks with %d clock gates in a box of %.0f x %.0f um, trunk %.0f um in %d stages, %d quadrant nets, %d repeaters, %d taps" \
+  puts [format "Clock trunk: %s from %s, %d sinks with %d clock gates in a box of %.0f x %.0f um, trunk %.0f um in %d stages, %d branches of %d repeaters up to %.0f um long, %d groups, %d taps" \
     $clock [$root getName] [llength $points] [llength $gates] \
     [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [expr {double($trunk_length) / $dbu}] \
-    $stages $quadrant_nets $repeaters $tap_count]
+    $stages $branch_count $chain [expr {double($longest) / $dbu}] $groups_built $tap_count]
 }
 
 # OTHER CLOCKS
