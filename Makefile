@@ -330,13 +330,15 @@ bench-seeds:
 # own final report and GDS steps run. The netlist and SDC are copied from
 # beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
 ECO_ODB ?= $(ROUTED_ODB)
-# A slow step (func:slow) repairs setup by sizing and pin swaps only. On run
-# R15 it cleared the one setup miss, but rerouting the nine changed nets in
-# read channel B left 18 met1 shorts through both retries, so the default
-# steps repair hold only. With ECO_SLEW_REPAIR=1 the slow step also repairs
-# slew and capacitance; in run E2 that repair sized its new buffers without
-# wire parasitics and broke setup.
-ECO_STEPS ?= shift:fast capture:fast func:fast
+# The slow step (func:slow) comes first and repairs setup by sizing and pin
+# swaps only, and with ECO_SLEW_REPAIR=1 it also gives each driver of a pin
+# over its slew limit the next drive strength (flow/eco.tcl). The hold steps
+# follow. On run R15 the slow step cleared the one setup miss, but rerouting
+# the nine changed nets in read channel B, where global routing had
+# overflowed, left 18 met1 shorts; on run R16, whose global routing ended
+# with no overflow, its changed nets routed to 0 violations.
+ECO_STEPS ?= func:slow shift:fast capture:fast func:fast
+export ECO_SLEW_REPAIR ?= 1
 ECO_INPUTS := flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
 $(FLOW_BUILD)/eco.hash: INPUTS = $(ECO_INPUTS)
 

@@ -118,14 +118,59 @@ if {$antenna_nets > 0 && [info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_
 }
 
 # SLOW CORNER
-# Setup is repaired at the slow corner by sizing and pin swaps alone, so that
-# no new net is made: the nets that repair creates have no parasitics
-# (EST-0027) and are sized on wire load models. In run E2, repair_design in
-# this session left clkbuf_1 repeaters on 220 fF and setup at -4.14 ns, so
-# it runs only when ECO_SLEW_REPAIR is 1. The fast sessions repair hold.
+# Setup and slew are repaired at the slow corner by sizing and pin swaps
+# alone, so that no new net is made: the nets that repair creates have no
+# parasitics (EST-0027) and are sized on wire load models. In run E2,
+# repair_design in this session left clkbuf_1 repeaters on 220 fF and setup
+# at -4.14 ns, and on run R16 its two load_slew buffers drove 1.3 and 1.9 ns
+# of slew at ss. Each driver of a pin over its slew limit takes instead the
+# next drive strength of its own function, up to three rounds. The fast
+# sessions repair hold.
+proc size_slew_drivers {} {
+  set dont_use [lmap cell [get_lib_cells $::env(DONT_USE_CELLS)] {get_name $cell}]
+  set resized 0
+  for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+    tee -variable text -quiet {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        if {[lsearch -exact $drivers [get_full_name $inst]] < 0} {
+          lappend drivers [get_full_name $inst]
+        }
+      }
+    }
+    foreach name $drivers {
+      set cell [get_lib_cells -of_objects [get_cells $name]]
+      set cell_name [get_name $cell]
+      if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
+        continue
+      }
+      # The kit names a function and its drive strengths base_1, base_2 and on.
+      set next ""
+      foreach other [get_lib_cells -quiet */${base}_*] {
+        set other_name [get_name $other]
+        if {[regexp "^${base}_(\[0-9\]+)\$" $other_name -> other_drive] && $other_drive > $drive
+            && $other_name ni $dont_use && ($next eq "" || $other_drive < [lindex $next 0])} {
+          set next [list $other_drive $other_name]
+        }
+      }
+      if {$next ne ""} {
+        replace_cell $name [lindex $next 1]
+        incr resized
+      }
+    }
+  }
+  puts "ECO slew sizing: $resized drivers resized, [sta::max_slew_violation_count] slew violations left"
+}
+
 if {$corner eq "slow"} {
   if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR) eq "1"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    size_slew_drivers
   }
   repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -verbose
 } else {
