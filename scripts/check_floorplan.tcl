@@ -241,7 +241,10 @@ foreach clock {clk_adc clk_pix} {
 
 # CLOCK CONTROLLERS
 # After the tree a port buffer stands between the pin and the controller, and
-# the controller's cells are found behind it.
+# the controller's cells are found behind it. Buffers and clock delay buffers
+# that the flow puts on a controller's nets belong to the distribution, not
+# to the controller: the cfg clock's shift delay cells stand by the tree's
+# root (flow/shift_repair.tcl), 280 um from the pin in run R16.
 proc controller_cells {block clock} {
   set net [[$block findBTerm $clock] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -262,7 +265,9 @@ proc controller_cells {block clock} {
 
 foreach clock {clk_adc clk_pix clk_cfg} {
   set bterm [$block findBTerm $clock]
-  set members [controller_cells $block $clock]
+  set members [lmap inst [controller_cells $block $clock] {
+    expr {[regexp {__clkdlybuf4s[0-9]+_} [[$inst getMaster] getName]] ? [continue] : $inst}
+  }]
   set wrappers [lsort -unique [lmap inst $members {lindex [split [$inst getName] /] 0}]]
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
