@@ -854,12 +854,14 @@ The channel is therefore 120 um wide, and the logic regions 30 um narrower.
 
 As built, the global router keeps 20% of the met1 and met2 tracks and 10% of
 the met3 and met4 tracks in reserve (``flow/global_route.tcl``). The budget
-above left the clock distribution at three tracks a trunk, but the
-distribution as built runs one wire from the trunk's end to each repeater
-chain, about 57 a clock, and most of them cross the array through W1, A and
-B. Those wires and the buffered nets of the logic fill met3 in W1 and B:
-global routing of run R15 ended with overflow there
-(``runs/r15_signoff.rst``).
+above left the clock distribution at three tracks a trunk. Up to run R15 the
+distribution as built ran one wire from the trunk's end to each repeater
+chain, about 57 a clock, most of them across the array through W1, A and B.
+Those wires and the buffered nets of the logic filled met3 in W1 and B, and
+global routing of run R15 ended 748 tracks over there
+(``runs/r15_signoff.rst``). With the groups of a channel sharing one branch,
+run R16 has 20 and 21 such wires, and its global routing ends with none over
+(``runs/r16_signoff.rst``).
 
 The budget needs the single write bus per column. With separate buses per slot,
 A's west segment would need 95 tracks and W1's east segment 77. Soft
@@ -1042,16 +1044,20 @@ same cells:
   middle (``clkinv_16`` drives a long wire about 0.2 ns faster than
   ``clkbuf_16``);
 - ``clkbuf_16`` quadrant buffers at the trunk's end, shared by the two last
-  inverters, each driving a chain of repeaters;
-- ``clkbuf_16`` repeaters in series, the same number on every path of a
-  clock, enough that no wire up to the last repeater spans more than 550 um
-  on the way to the farthest group (four a path in runs R14 and R15). The
-  repeaters of a near group are spread up to the group, those of a far group
-  stop one hop short of it. The last drives three taps, or two beyond 700 um
-  from the trunk's end, all in one channel (the channel between two macro
-  rows, or the side of the array). Up to run R13 one repeater stood among its
-  taps, or halfway to them beyond 700 um, which left quadrant wires of up to
-  820 um and 0.84 ns of slew at ss in run R12;
+  inverters, one for each branch;
+- a chain of ``clkbuf_16`` repeaters from each quadrant buffer to its branch
+  buffer, the same number on every path of a clock, enough that no hop spans
+  more than 550 um along the shortest path around the macros to the farthest
+  branch. The repeaters stand at equal steps along that path, found by a
+  search over a 10 um grid that keeps 10 um off every macro. A branch buffer
+  stands amid up to four groups of one quadrant that share a channel (the
+  channel between two macro rows, or the side of the array). Up to run R15
+  every group had a chain of its own, about 57 a clock, on the straight line
+  to the group and pushed out of the macros where that line crossed them;
+- a ``clkbuf_16`` group buffer amid each group of three taps, or two beyond
+  700 um from the trunk's end, all in one channel. Up to run R13 one repeater
+  stood among its taps, or halfway to them beyond 700 um, which left quadrant
+  wires of up to 820 um and 0.84 ns of slew at ss in run R12;
 - a ``clkbuf_16`` tap buffer in the middle of each tap of at most 100 sinks
   and 300 um;
 - the tree builder's root and leaf buffers.

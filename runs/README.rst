@@ -194,13 +194,13 @@ out. Area is the standard-cell area without macros.
    * - R15
      - 6f31ef8 (placement), da1c8e1 (route), fcf5c68 (ECO, sign-off)
      - routed, ECO, GDS, full sign-off, recorded
-     - R15_SETUP
-     - R15_TNS
-     - R15_HOLD
+     - -0.272 (setup, ss, func and capture, one endpoint)
+     - -0.272
+     - meets in every mode (+0.081 at ff)
      - 748 tracks
-     - 0 router, R15_DRC
-     - R15_CELLS
-     - R15_AREA
+     - 0 router, 0 DRC markers, 0 antenna nets
+     - 52,158 placed
+     - 529,313
    * - R15b
      - 6f31ef8 and da1c8e1 with R12's clock repeaters
      - routed, GDS, partial sign-off, ECO

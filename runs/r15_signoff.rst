@@ -100,7 +100,7 @@ check                   result
 setup, func/capture     -0.272 ns at ss (one endpoint,
                         ``u_register_file.pix_hold`` to
                         ``u_line_handoff.descriptor_out[8]``, 39 repair
-                        buffers on the path), +4.67 at tt, +5.98 at ff
+                        buffers on the path), +4.67 at tt, +5.31 at ff
 hold, every mode        +0.284 ns at ss, +0.133 at tt, +0.081 at ff
 setup, shift            +4.61 ns at ss, +7.84 at tt, +9.18 at ff
 electrical              21 slew pins at ss, none at tt or ff: 11 clk_pix
