@@ -7,8 +7,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Global routing stops the stage if it ends with overflow (flow/global_route.tcl).
 # Runs R14 and R15 ended 370 to 756 tracks over on met3 in the middle write
-# channel and read channel B, where 115 separate quadrant and repeater wires
-# of the two clock distributions crossed the array, and ran with
+# channel and read channel B, where the 111 quadrant wires of the two clock
+# distributions and their repeater chains crossed the array, and ran with
 # GRT_ALLOW_CONGESTION=1. With the distribution in branches (run R16: 41
 # quadrant wires) global routing ends with none, and the stage is strict.
 # Antennas are repaired after detailed routing only. In run R5 the reroute
