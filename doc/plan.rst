@@ -1122,8 +1122,18 @@ on the same placement (run R15b: 3.99 and 4.02 ns, against 4.64 and
 groups, most of them across the array, also fill met3 in the channels
 (``runs/r15_signoff.rst``). Trial T14 carried each trunk across the array once
 and hung the far groups on its far end, which halved the clock nets in the
-overflowing cells but not the latest arrival. A distribution that meets
-3.5 ns at ss has not been found on this outline.
+overflowing cells but not the latest arrival.
+
+Run R16 (tree stage at commit 1ff1e23, on R15's placement) routed the
+distribution in branches: 41 wires leave the two trunks' ends, against 111.
+Global routing ends without overflow, and no clock pin breaks the slew limit.
+On extracted parasitics at ss, clk_adc reaches its sinks in 3.89 to 4.65 ns
+(skew 0.755 ns) and clk_pix in 4.41 to 5.00 ns (skew 0.593 ns); at ff 1.46 to
+1.76 ns and 1.64 to 1.88 ns (``runs/r16_signoff.rst``). The group buffer adds a
+stage on every path, and clk_pix's longest path around the macros, 2.4 mm,
+takes five repeaters. clk_adc's skew comes from the burst tracker's gated
+registers, 0.25 ns ahead of its earliest tap on the routed wires. A
+distribution that meets 3.5 ns at ss has not been found on this outline.
 
 In shift every domain runs on ``scan_clk``. The clk_cfg tree is about 2 ns
 shorter than the trees behind the controllers, so delay cells after the cfg

@@ -211,6 +211,36 @@ out. Area is the standard-cell area without macros.
      - 0 router, 0 antenna nets
      - not counted
      - not read
+   * - R16
+     - 6f31ef8 (R15's placement), 1ff1e23 (tree and route), 5c57c67 (ECO, sign-off)
+     - routed, ECO, GDS, full sign-off, recorded
+     - +0.138 (setup, ss, func and capture)
+     - 0
+     - meets in every mode (+0.109 at ff)
+     - none
+     - 0 router, 0 DRC markers, 0 antenna nets
+     - 51,642 placed
+     - 520,081
+   * - R16a
+     - R15's tree with R16's shift session
+     - routed, GDS
+     - not read
+     - not read
+     - not read
+     - 545 tracks
+     - 0 router, 1 antenna net
+     - not counted
+     - not read
+   * - R17
+     - R16's tree, setup margin 0.4 ns after global routing
+     - routed, GDS
+     - +0.404 by the repair's own timing on the global routes
+     - not read
+     - not read
+     - none
+     - 0 router, 1 antenna net
+     - not counted
+     - not read
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -221,11 +251,12 @@ compared clock distributions at the tree stage on R6's placement, and T13
 Run E3 (``e3_eco_antenna.rst``) tried buffers beside the SRAM pins that R12
 left over the antenna rule, and could not route them without shorts. Trial
 T14 (in ``r15_signoff.rst``) carried the trunk across the array once on R15's
-placement, at the tree stage and global routing only.
+placement, at the tree stage and global routing only. R16a and R17 are
+recorded in ``r16_signoff.rst``.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
 ``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
-``r14_global_route.rst``, ``r15_signoff.rst``,
+``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``,
 ``t1_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.

@@ -2,35 +2,35 @@
 
 bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
 
-![Routed layout, run R15](runs/r15_routed.png)
+![Routed layout, run R16](runs/r16_routed.png)
 
 ## Targets and results
 
-Figures are those of run R15, placed at commit 6f31ef8, routed at da1c8e1 and judged by `make signoff` at b6f5b6b (`runs/r15_signoff.rst`), unless a row names another run. Release 1.0 is run R12 (below).
+Figures are those of run R16, on R15's placement (commit 6f31ef8), with its tree stage and routing at commit 1ff1e23, judged by `make signoff` at 5c57c67 (`runs/r16_signoff.rst`), unless a row names another run. Release 1.0 is run R12 (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R15 |
-| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R15 |
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R16 |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R16 |
 | read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, every run |
-| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R15 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R15 |
-| setup slack, func and capture, ss / tt / ff | no negative slack | -0.272 (one endpoint, open) / +4.67 / +5.98 ns; R12 +0.73 / +3.97 / +4.83 ns | sign-off `slack`, runs R15 and R12 |
-| hold slack, func and capture, ss / tt / ff | no negative slack | +0.284 / +0.133 / +0.081 ns | sign-off `slack`, run R15 |
-| setup and hold slack, shift, ss / tt / ff | no negative slack | setup +4.61 / +7.84 / +9.18 ns, hold +0.284 / +0.133 / +0.081 ns | sign-off `slack`, run R15 |
+| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R16 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R16 |
+| setup slack, func and capture, ss / tt / ff | no negative slack | +0.138 / +5.19 / +5.31 ns; R15 -0.272 / +4.67 / +5.31 ns | sign-off `slack`, runs R16 and R15 |
+| hold slack, func and capture, ss / tt / ff | no negative slack | +0.372 / +0.199 / +0.109 ns | sign-off `slack`, run R16 |
+| setup and hold slack, shift, ss / tt / ff | no negative slack | setup +4.80 / +7.95 / +9.25 ns, hold +0.372 / +0.199 / +0.109 ns | sign-off `slack`, run R16 |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,172.62 x 1,982.88 um (frozen) | run P3, d200853 |
-| placed instances | about 35,000 | 52,158 (open) | `scripts/instance_classes.tcl`, run R15 |
-| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R15 |
-| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.77 / 5.15 ns (open); R12 4.30 / 4.47 ns | `make clock-report`, runs R15 and R12 |
-| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.72 / 1.19 / 0.015 ns (open); R12 0.87 / 0.90 / 0.03 ns | `make clock-report`, runs R15 and R12 |
-| clock insertion and skew at ff | as above | 1.80 / 1.92 ns, skew 0.28 / 0.42 ns | `make clock-report`, run R15 |
-| slew, capacitance, fanout | Liberty and SDC limits | 21 slew pins at ss, none at tt or ff (open; R12 200 at ss); no capacitance or fanout miss | sign-off `electrical`, run R15 |
-| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R15 |
-| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R15 |
-| detailed router violations | none | 0 | `make route-check`, run R15 |
-| global route overflow | none | 748 tracks (open); R12 514, R13 340 | runs R15, R12, R13 |
-| antennas | clean | 0 nets; R12 4 | sign-off `antenna`, run R15 |
-| power, PAL workload at tt | estimate | 152 mW | sign-off `power`, run R15 |
+| placed instances | about 35,000 | 51,642 (open) | `scripts/instance_classes.tcl`, run R16 |
+| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R16 |
+| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.65 / 5.00 ns (open); R15 4.77 / 5.15 ns, R12 4.30 / 4.47 ns | `make clock-report`, runs R16, R15 and R12 |
+| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.755 (open) / 0.593 / 0.016 ns; R15 0.72 / 1.19 / 0.015 ns | `make clock-report`, runs R16 and R15 |
+| clock insertion and skew at ff | as above | 1.76 / 1.88 ns, skew 0.30 / 0.24 ns | `make clock-report`, run R16 |
+| slew, capacitance, fanout | Liberty and SDC limits | none at any corner (R15: 21 slew pins at ss, R12: 200) | sign-off `electrical`, run R16 |
+| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R16 |
+| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R16 |
+| detailed router violations | none | 0 | `make route-check`, run R16 |
+| global route overflow | none | none; R15 748 tracks, R12 514 | runs R16, R15, R12 |
+| antennas | clean | 0 nets; R12 4 | sign-off `antenna`, run R16 |
+| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R16 |
 
 ## Release 1.0
 
@@ -46,14 +46,15 @@ Figures from the SRAM paths and the power figure rest on the macros' typical-onl
 
 ## After release 1.0
 
-The head's flow routes run R15, which is not a release. `make signoff` at commit b6f5b6b gives SIGNOFF OPEN: 27 checks pass, and slack and electrical are open. Against R12 it:
+The head's flow routes run R16, which is not a release. `signoff run` on its layout gives **SIGNOFF PASS**: every check that applies passes, the lock included (`runs/r16_signoff.rst`). `make signoff` at commit 5c57c67 still exits with an error, because the design's own clock report misses at ss; its other checks pass. Against R12 the flow:
 
-- puts every register that drives a macro input beside its pin and removes the buffers between them, which leaves no antenna miss (R12: 4 SRAM nets) and no SRAM pin among the slew misses;
-- splits repair wires at 500 um, which leaves 21 slew pins at ss and none at tt or ff (R12: 200 and 3). The extra buffer stages cost setup on the longest paths across the die: one endpoint misses by 0.272 ns at ss (R12 met by 0.73 ns). The ECO stage's setup sizing cleared it by its own timing, but its reroute in read channel B kept 18 shorts, so it is not in the default steps;
-- chains four clock repeaters on every path, so that no clock wire to the last repeater spans more than 550 um; the slowest clock pins improve, but insertion and skew at ss are worse (clk_adc 4.77 ns, skew 0.72 ns; clk_pix 5.15 ns, skew 1.19 ns);
-- moves the macro tops below the global-route grid and widens the middle write channel to 80 um. Global routing still ends 748 tracks over, on met3 in the middle write channel and read channel B, where about 57 separate distribution wires a clock cross the array; detailed routing ends at 0 violations, DRC and LVS are clean.
+- puts every register that drives a macro input beside its pin and removes the buffers between them, which leaves no antenna miss (R12: 4 SRAM nets);
+- splits repair wires at 500 um;
+- builds the clock distribution in branches: the groups of a channel share a branch buffer, reached by a chain of repeaters at equal steps along the shortest path around the macros. 41 wires leave the two trunks' ends instead of 111 in R15, global routing ends without overflow (R15: 748 tracks, R12: 514), and no clock pin breaks the slew limit;
+- repairs hold in shift with short cells only, which took the one setup miss of R15 (-0.272 ns) to +0.138 ns at ss with the ECO stage's sizing;
+- sizes up the driver of any pin over its slew limit in the ECO stage, which cleared R16's last slew net (0.507 ns at ss).
 
-Each open item stands in `signoff/pending` with its figure, and its cause in `runs/r15_signoff.rst`.
+Open, each in `signoff/pending` with its figure and in `runs/r16_signoff.rst` with its cause: clock insertion at ss misses 3.5 ns in both domains (clk_adc 4.65 ns, clk_pix 5.00 ns), and clk_adc's skew at ss is 0.755 ns against 0.6 ns. The fast corner meets both. The block places 51,642 cells against the plan's corrected 52,000 (first planned at 35,000).
 
 ## Tools
 
@@ -73,7 +74,7 @@ This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, 
 make signoff
 ```
 
-This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation, the router check and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. The flow stages of R15 ran at eight threads and its sign-off at fourteen.
+This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation, the router check and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. The flow stages of R15 and R16 ran at eight threads and R16's sign-off at fourteen.
 
 Sign-off's routing check does not read the detailed router's own violation report, and on run R9 it passed a layout whose router report lists a met2 short with an SRAM, which the DRC and LVS decks cannot see inside the black-box macro. `make route-check`, run by `make signoff`, stands in and fails on any violation in the last router report; the item stays open in `signoff/pending` as a fault of the tool.
 
