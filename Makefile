@@ -27,11 +27,11 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/wrappers.tcl flow/sca
 PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl \
   flow/detail_place.tcl flow/padding.tcl flow/repair.tcl
 CTS_INPUTS := flow/cts.mk flow/wrappers.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/clock_trunk.tcl \
-  flow/clock_tree.tcl flow/post_cts.tcl flow/shift_repair.tcl flow/repair.tcl \
+  flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/shift_repair.tcl flow/repair.tcl \
   $(SDC_INPUTS)
 ROUTE_INPUTS := flow/route.mk flow/padding.tcl flow/repair.tcl flow/global_route.tcl
 FINISH_INPUTS := flow/finish.mk
-CTS_TRIAL_INPUTS := flow/wrappers.tcl flow/clock_roots.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_trial.tcl
+CTS_TRIAL_INPUTS := flow/wrappers.tcl flow/clock_roots.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_trial.tcl
 
 .PHONY: synth floorplan global-place place cts-trial cts global-route route final gds ci-flow floorplan-check \
   clean-flow FORCE
@@ -330,16 +330,18 @@ bench-seeds:
 # own final report and GDS steps run. The netlist and SDC are copied from
 # beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
 ECO_ODB ?= $(ROUTED_ODB)
-# The slow step (func:slow) comes first and repairs setup by sizing and pin
-# swaps only, and with ECO_SLEW_REPAIR=1 it also gives each driver of a pin
-# over its slew limit the next drive strength (flow/eco.tcl). The hold steps
-# follow. On run R15 the slow step cleared the one setup miss, but rerouting
+# The balance step (balance:slow) comes first and puts delay cells ahead of
+# the clock nets whose sinks all arrive more than 0.5 ns ahead of their
+# domain's latest sink on the extracted wires (flow/eco.tcl). The slow step
+# (func:slow) follows and repairs setup by sizing and pin swaps only, and
+# with ECO_SLEW_REPAIR=1 it also gives each driver of a pin over its slew
+# limit the next drive strength. The hold steps follow. On run R15 the slow step cleared the one setup miss, but rerouting
 # the nine changed nets in read channel B, where global routing had
 # overflowed, left 18 met1 shorts; on run R16, whose global routing ended
 # with no overflow, its changed nets routed to 0 violations.
-ECO_STEPS ?= func:slow shift:fast capture:fast func:fast
+ECO_STEPS ?= balance:slow func:slow shift:fast capture:fast func:fast
 export ECO_SLEW_REPAIR ?= 1
-ECO_INPUTS := flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
+ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
 $(FLOW_BUILD)/eco.hash: INPUTS = $(ECO_INPUTS)
 
 # make signoff takes the ECO stage's result, rebuilt when the routed

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/clock_roots.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 # TRUNK SETTINGS
 # The trunk is built of clkinv_16 pairs, which drive its long wires about
@@ -145,23 +146,8 @@ proc grid_path_length {path} {
 }
 
 proc add_buffer {master input_net point name {net ""}} {
-  set block [ord::get_db_block]
   lassign [free_point {*}$point] x y
-  set inst [odb::dbInst_create $block $master ${name}_driver]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  if {$net eq ""} {
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  return $net
+  return [place_clock_buffer $master $input_net $x $y $name $net]
 }
 
 # Halves {item x y} points until each part is small enough

@@ -61,7 +61,7 @@ repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_clock_trees
+balance_clock_trees [array get ::trunk_tree_nets] 0.35 latest
 detailed_placement
 estimate_parasitics -placement
 write_db $::env(CTS_TRIAL_ODB)

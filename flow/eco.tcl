@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 # INPUTS
 foreach name {ECO_INPUT ECO_OUTPUT ECO_MODE ECO_CORNER ECO_SPEF} {
@@ -8,11 +9,14 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_MODE ECO_CORNER ECO_SPEF} {
 }
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
-if {$mode ni {func shift capture}} {
-  error "ECO: ECO_MODE is $mode, not func, shift or capture"
+if {$mode ni {func shift capture balance}} {
+  error "ECO: ECO_MODE is $mode, not func, shift, capture or balance"
 }
 if {$corner ni {slow fast}} {
   error "ECO: ECO_CORNER is $corner, not slow or fast"
+}
+if {$mode eq "balance" && $corner ne "slow"} {
+  error "ECO: the balance step is made at the slow corner"
 }
 file delete $::env(ECO_OUTPUT)
 
@@ -27,7 +31,7 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/$mode.sdc
+source $::env(PROJECT_DIR)/constraints/[expr {$mode eq "balance" ? "func" : $mode}].sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -168,7 +172,32 @@ proc size_slew_drivers {} {
   puts "ECO slew sizing: $resized drivers resized, [sta::max_slew_violation_count] slew violations left"
 }
 
-if {$corner eq "slow"} {
+# CLOCK BALANCE
+# The tree stage balances on the placement estimate, and on run R16's routed
+# wires the burst tracker's gated registers came 0.75 ns ahead of clk_adc's
+# latest sink. The balance step walks the same roots, the taps and the clock
+# gates' feeds, on the extracted parasitics. Its window of 0.5 ns leaves
+# 0.1 ns of the skew limit to the reroutes of the later steps. Its cells and
+# nets take the prefix eco_, because the tree stage's delay cells already
+# carry the names that the balance gives.
+proc add_buffer {master input_net point name} {
+  return [place_clock_buffer $master $input_net {*}$point eco_$name]
+}
+
+if {$mode eq "balance"} {
+  set roots [dict create]
+  foreach net [$block getNets] {
+    if {[regexp {^(clk_adc|clk_pix)_(tap|gate)_[0-9]+$} [$net getName] -> clock]} {
+      dict lappend roots $clock [$net getName]
+    }
+  }
+  foreach clock {clk_adc clk_pix} {
+    if {![dict exists $roots $clock]} {
+      error "ECO balance: no tap or gate net of $clock"
+    }
+  }
+  balance_clock_trees $roots 0.5 window
+} elseif {$corner eq "slow"} {
   if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR) eq "1"} {
     size_slew_drivers
   }

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/repair.tcl
 
 # BALANCE
-balance_clock_trees
+balance_clock_trees [array get ::trunk_tree_nets] 0.35 latest
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
