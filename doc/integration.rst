@@ -538,11 +538,13 @@ of run R12 unless stated.
   ``trial-r13``), with the macro tops 0.1 um below the 6.9 um global-route
   grid, reached 340 tracks over at global routing (``runs/r13_route.rst``).
   It routed to 0 violations with 5 antenna nets and 279 slew pins at ss.
-- Sign-off's routing check does not read the detailed router's own report.
-  On R9 it passed a layout whose router report listed a met2 short against
-  the obstruction of ``u_macro_r1_chroma``, which DRC and LVS cannot see
-  inside the black-box SRAM, so R9's layout holds a short. ``make
-  route-check`` stands in for it and reads 0 violations on R12.
+- R9's layout holds a met2 short against the obstruction of
+  ``u_macro_r1_chroma``, which DRC and LVS cannot see inside the black-box
+  SRAM, and sign-off's routing check passed it. Tried again with signoff
+  1.6d on a copy of R16's layout with a met2 and a met3 wire drawn into an
+  SRAM's obstruction, the check reports both as shorts. R9's database is no
+  longer built, so its own short was not tried again. The check reads 0
+  router violations on R16.
 - The block places 52,274 cells against the 35,000 first planned. The
   plan's "Size" section now derives 52,000 from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'

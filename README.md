@@ -27,7 +27,7 @@ Figures are those of run R16, on R15's placement (commit 6f31ef8), with its tree
 | slew, capacitance, fanout | Liberty and SDC limits | none at any corner (R15: 21 slew pins at ss, R12: 200) | sign-off `electrical`, run R16 |
 | static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R16 |
 | DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R16 |
-| detailed router violations | none | 0 | `make route-check`, run R16 |
+| detailed router violations | none | 0 | sign-off `routing`, run R16 |
 | global route overflow | none | none; R15 748 tracks, R12 514 | runs R16, R15, R12 |
 | antennas | clean | 0 nets; R12 4 | sign-off `antenna`, run R16 |
 | power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R16 |
@@ -74,9 +74,7 @@ This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, 
 make signoff
 ```
 
-This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation, the router check and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. The flow stages of R15 and R16 ran at eight threads and R16's sign-off at fourteen.
-
-Sign-off's routing check does not read the detailed router's own violation report, and on run R9 it passed a layout whose router report lists a met2 short with an SRAM, which the DRC and LVS decks cannot see inside the black-box macro. `make route-check`, run by `make signoff`, stands in and fails on any violation in the last router report; the item stays open in `signoff/pending` as a fault of the tool.
+This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. The flow stages of R15 and R16 ran at eight threads and R16's sign-off at fourteen.
 
 `make handoff` does the views and their read-back alone, from the routed database and GDS of an existing run, and never starts a flow stage. `FINAL_ODB`, `RESULTS` and `HANDOFF` point it at another run and folder, and the read-back logs go to `readback/` in that folder.
 
