@@ -1065,7 +1065,8 @@ same cells:
 Clock gates hang on the trunk's end through a buffer of their own, since the
 tree builder gives a gated net one level more than a tap. A balancing step
 after the tree puts delay cells ahead of branches that arrive more than
-0.35 ns before their domain's latest sink.
+0.35 ns before their domain's latest sink, on the placement estimate, and
+the ECO stage balances again on the routed wires (below).
 
 Run R10 moved every clk_pix register west of the array and every clk_adc
 register east of it to its own side, with the logic next to them. That put
@@ -1134,6 +1135,16 @@ stage on every path, and clk_pix's longest path around the macros, 2.4 mm,
 takes five repeaters. clk_adc's skew comes from the burst tracker's gated
 registers, 0.25 ns ahead of its earliest tap on the routed wires. A
 distribution that meets 3.5 ns at ss has not been found on this outline.
+
+The ECO stage therefore balances the trees once more on the routed layout,
+with the extracted parasitics at ss. Its balance step walks the same roots
+as the tree stage and puts a delay cell ahead of each net whose sinks all
+arrive more than 0.5 ns before the domain's latest sink, the shortest cell
+that brings them within that window. On R16's routed database (run R18) it
+added seven cells to clk_adc, five of them ahead of clock gates, and two to
+clk_pix. The skew at ss fell from 0.755 to 0.487 ns in clk_adc and from
+0.593 to 0.479 ns in clk_pix, and the latest sinks stayed at 4.63 and
+5.00 ns (``runs/r18_signoff.rst``).
 
 In shift every domain runs on ``scan_clk``. The clk_cfg tree is about 2 ns
 shorter than the trees behind the controllers, so delay cells after the cfg

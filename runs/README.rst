@@ -241,6 +241,16 @@ out. Area is the standard-cell area without macros.
      - 0 router, 1 antenna net
      - not counted
      - not read
+   * - R18
+     - R16's routed database, c6190b2 (ECO with clock balance), 42bf39d (sign-off)
+     - ECO, GDS, full sign-off, recorded
+     - +0.138 (setup, ss, func and capture)
+     - 0
+     - meets in every mode (+0.068 at ff)
+     - none (R16's routing)
+     - 0 router, 0 DRC markers, 0 antenna nets
+     - 51,652 placed
+     - 520,134
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -258,5 +268,5 @@ Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
 ``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
-``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``,
+``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``, ``r18_signoff.rst``,
 ``t1_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.

@@ -2,35 +2,35 @@
 
 bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
 
-![Routed layout, run R16](runs/r16_routed.png)
+![Routed layout, run R18](runs/r18_routed.png)
 
 ## Targets and results
 
-Figures are those of run R16, on R15's placement (commit 6f31ef8), with its tree stage and routing at commit 1ff1e23, judged by `make signoff` at 5c57c67 (`runs/r16_signoff.rst`), unless a row names another run. Release 1.0 is run R12 (below).
+Figures are those of run R18: R15's placement (commit 6f31ef8), R16's tree stage and routing (commit 1ff1e23), and the ECO stage of commit c6190b2, judged by `make signoff` at 42bf39d (`runs/r18_signoff.rst`), unless a row names another run. Release 1.0 is run R12 (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R16 |
-| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R16 |
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R18 |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R18 |
 | read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, every run |
-| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R16 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R16 |
-| setup slack, func and capture, ss / tt / ff | no negative slack | +0.138 / +5.19 / +5.31 ns; R15 -0.272 / +4.67 / +5.31 ns | sign-off `slack`, runs R16 and R15 |
-| hold slack, func and capture, ss / tt / ff | no negative slack | +0.372 / +0.199 / +0.109 ns | sign-off `slack`, run R16 |
-| setup and hold slack, shift, ss / tt / ff | no negative slack | setup +4.80 / +7.95 / +9.25 ns, hold +0.372 / +0.199 / +0.109 ns | sign-off `slack`, run R16 |
+| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R18 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R18 |
+| setup slack, func and capture, ss / tt / ff | no negative slack | +0.138 / +5.19 / +5.31 ns; R15 -0.272 / +4.67 / +5.31 ns | sign-off `slack`, runs R18 and R15 |
+| hold slack, func and capture, ss / tt / ff | no negative slack | +0.372 / +0.160 / +0.068 ns; R16 +0.372 / +0.199 / +0.109 ns | sign-off `slack`, runs R18 and R16 |
+| setup and hold slack, shift, ss / tt / ff | no negative slack | setup +4.80 / +7.95 / +9.25 ns, hold +0.372 / +0.160 / +0.068 ns | sign-off `slack`, run R18 |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,172.62 x 1,982.88 um (frozen) | run P3, d200853 |
-| placed instances | about 35,000 | 51,642 (open) | `scripts/instance_classes.tcl`, run R16 |
-| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R16 |
-| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.65 / 5.00 ns (open); R15 4.77 / 5.15 ns, R12 4.30 / 4.47 ns | `make clock-report`, runs R16, R15 and R12 |
-| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.755 (open) / 0.593 / 0.016 ns; R15 0.72 / 1.19 / 0.015 ns | `make clock-report`, runs R16 and R15 |
-| clock insertion and skew at ff | as above | 1.76 / 1.88 ns, skew 0.30 / 0.24 ns | `make clock-report`, run R16 |
-| slew, capacitance, fanout | Liberty and SDC limits | none at any corner (R15: 21 slew pins at ss, R12: 200) | sign-off `electrical`, run R16 |
-| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R16 |
-| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R16 |
-| detailed router violations | none | 0 | sign-off `routing`, run R16 |
-| global route overflow | none | none; R15 748 tracks, R12 514 | runs R16, R15, R12 |
-| antennas | clean | 0 nets; R12 4 | sign-off `antenna`, run R16 |
-| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R16 |
+| placed instances | about 35,000 | 51,652 (open) | sign-off `placement`, run R18 |
+| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R18 |
+| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.63 / 5.00 ns (open); R15 4.77 / 5.15 ns, R12 4.30 / 4.47 ns | `make clock-report`, runs R18, R15 and R12 |
+| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.487 / 0.479 / 0.016 ns; R16 0.755 / 0.593 / 0.016 ns | `make clock-report`, runs R18 and R16 |
+| clock insertion and skew at ff | as above | 1.74 / 1.88 ns, skew 0.18 / 0.20 ns | `make clock-report`, run R18 |
+| slew, capacitance, fanout | Liberty and SDC limits | none at any corner (R15: 21 slew pins at ss, R12: 200) | sign-off `electrical`, run R18 |
+| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R18 |
+| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R18 |
+| detailed router violations | none | 0 | sign-off `routing`, run R18 |
+| global route overflow | none | none; R15 748 tracks, R12 514 | runs R16 (R18's routing), R15, R12 |
+| antennas | clean | 0 nets; R12 4 | sign-off `antenna`, run R18 |
+| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R18 |
 
 ## Release 1.0
 
@@ -46,15 +46,16 @@ Figures from the SRAM paths and the power figure rest on the macros' typical-onl
 
 ## After release 1.0
 
-The head's flow routes run R16, which is not a release. `signoff run` on its layout gives **SIGNOFF PASS**: every check that applies passes, the lock included (`runs/r16_signoff.rst`). `make signoff` at commit 5c57c67 still exits with an error, because the design's own clock report misses at ss; its other checks pass. Against R12 the flow:
+The head's flow gives run R18, which is not a release. `signoff run` on its layout gives **SIGNOFF PASS**: every check that applies passes, the lock included (`runs/r18_signoff.rst`). `make signoff` at commit 42bf39d still exits with an error, because the design's own clock report misses the insertion limit at ss; its other checks pass. Against R12 the flow:
 
 - puts every register that drives a macro input beside its pin and removes the buffers between them, which leaves no antenna miss (R12: 4 SRAM nets);
 - splits repair wires at 500 um;
 - builds the clock distribution in branches: the groups of a channel share a branch buffer, reached by a chain of repeaters at equal steps along the shortest path around the macros. 41 wires leave the two trunks' ends instead of 111 in R15, global routing ends without overflow (R15: 748 tracks, R12: 514), and no clock pin breaks the slew limit;
 - repairs hold in shift with short cells only, which took the one setup miss of R15 (-0.272 ns) to +0.138 ns at ss with the ECO stage's sizing;
-- sizes up the driver of any pin over its slew limit in the ECO stage, which cleared R16's last slew net (0.507 ns at ss).
+- sizes up the driver of any pin over its slew limit in the ECO stage, which cleared R16's last slew net (0.507 ns at ss);
+- balances the clock trees once more in the ECO stage, on the routed layout's extracted parasitics, which took clk_adc's skew at ss from 0.755 ns (R16) to 0.487 ns and clk_pix's from 0.593 to 0.479 ns.
 
-Open, each in `signoff/pending` with its figure and in `runs/r16_signoff.rst` with its cause: clock insertion at ss misses 3.5 ns in both domains (clk_adc 4.65 ns, clk_pix 5.00 ns), and clk_adc's skew at ss is 0.755 ns against 0.6 ns. The fast corner meets both. The block places 51,642 cells against the plan's corrected 52,000 (first planned at 35,000).
+Open, in `signoff/pending` with its figure and cause: clock insertion at ss misses 3.5 ns in both domains (clk_adc 4.63 ns, clk_pix 5.00 ns). The distributions of R12, R15 and R16 and trials T1 to T14 all missed it, and the fast corner meets it. The block is therefore not signed off. It places 51,652 cells against the plan's corrected 52,000 (first planned at 35,000).
 
 ## Tools
 
@@ -74,7 +75,7 @@ This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, 
 make signoff
 ```
 
-This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. The flow stages of R15 and R16 ran at eight threads and R16's sign-off at fourteen.
+This builds every result from the sources to GDS (`make synth floorplan place cts global-route route final gds`, each stage rerun only when its inputs change) and runs the scripted ECO stage (`make eco`) on the routed database, whose result is the final layout. It then writes the hand-off views into `build/flow/handoff/` (GDS, abstract LEF, Liberty for the slow and the fast corner, netlist, SPEF per corner and the SDC of each mode) and reads each one back with the tool that consumes it, runs the design's own clock report in every mode and corner, the floorplan check, the scan shift simulation and the controller simulation on the routed layout, the bench at five seeds, and then `signoff run signoff/bonham_llr.toml`, whose figures go to `runs/signoff.csv`. A whole run takes about three hours on eight threads. R18's flow and ECO stages ran at eight threads and its sign-off at seven.
 
 `make handoff` does the views and their read-back alone, from the routed database and GDS of an existing run, and never starts a flow stage. `FINAL_ODB`, `RESULTS` and `HANDOFF` point it at another run and folder, and the read-back logs go to `readback/` in that folder.
 
