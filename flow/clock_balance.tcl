@@ -1,6 +1,7 @@
 # CLOCK BUFFER
-# A buffer centred on x at row y drives net, or a new clock net called name,
-# from input_net.
+# A buffer or inverter centred on x at row y drives net, or else a new clock
+# net called name, from input_net. The cell takes the net's name with
+# _driver, since a netlist cannot give a cell and a wire one name.
 proc place_clock_buffer {master input_net x y name {net ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master ${name}_driver]

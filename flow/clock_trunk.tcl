@@ -61,9 +61,6 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
-# Buffer or inverter at a point, driving a new net unless one is given. The
-# cell takes the net's name with _driver, since a netlist cannot give a cell
-# and a wire one name.
 # PATHS AROUND THE MACROS
 # A breadth-first search over a grid of grid_step from one point gives the
 # shortest rectilinear path from it to any point that keeps out of every
@@ -145,6 +142,7 @@ proc grid_path_length {path} {
   return [expr {([llength $path] - 1) * $::grid_step}]
 }
 
+# Buffer or inverter at the free point nearest a point
 proc add_buffer {master input_net point name {net ""}} {
   lassign [free_point {*}$point] x y
   return [place_clock_buffer $master $input_net $x $y $name $net]

@@ -71,7 +71,15 @@ R16, ss                    3.89 to 4.65 ns, 0.755  4.41 to 5.00 ns, 0.593
 
 clk_cfg's skew is 0.016 ns at ss. Skew now meets 0.6 ns in every domain,
 mode and corner. The insertion at ss still misses 3.5 ns in both domains,
-which is the only failure of the report.
+which is the only failure of the report. The tree stage's delay cells do not
+set it: the taps without one reach their sinks by 4.60 ns in clk_adc and
+4.99 ns in clk_pix, against 4.63 and 5.00 ns for the latest sinks behind
+one. The latest clk_pix path (to ``u_sample_window.ring[1][64]``) passes
+the port buffer, the controller's gate and OR (0.99 ns), two trunk
+inverters (1.52 ns), the quadrant buffer and five branch repeaters
+(3.41 ns), the group buffer, a ``clkdlybuf4s15_1``, the tap buffer and the
+tree builder's two levels. Each buffer stage takes 0.24 to 0.36 ns at ss and
+the delay cell 0.45 ns.
 
 Sign-off
 --------
