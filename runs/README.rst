@@ -251,6 +251,16 @@ out. Area is the standard-cell area without macros.
      - 0 router, 0 DRC markers, 0 antenna nets
      - 51,652 placed
      - 520,134
+   * - R19
+     - 42bf39d, clean checkout
+     - synthesis to GDS, ECO, full sign-off
+     - +0.138 (setup, ss, func and capture)
+     - 0
+     - meets in every mode (+0.068 at ff)
+     - none
+     - 0 router, 0 DRC markers, 0 antenna nets
+     - 51,652 placed
+     - 520,134
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -262,7 +272,8 @@ Run E3 (``e3_eco_antenna.rst``) tried buffers beside the SRAM pins that R12
 left over the antenna rule, and could not route them without shorts. Trial
 T14 (in ``r15_signoff.rst``) carried the trunk across the array once on R15's
 placement, at the tree stage and global routing only. R16a and R17 are
-recorded in ``r16_signoff.rst``.
+recorded in ``r16_signoff.rst``, and R19, which rebuilt R18 from a clean
+checkout, in ``r18_signoff.rst``.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,

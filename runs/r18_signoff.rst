@@ -117,6 +117,21 @@ once on met2 through a via. The check failed both copies with two
 longer built, so its short itself was not tried again. The stand-in and its
 pending row were withdrawn at commit 42bf39d.
 
+Clean checkout (run R19)
+------------------------
+
+Run R19 is ``make signoff`` at commit 42bf39d from a fresh clone, every stage
+at eight threads, from synthesis on. Its placed, tree-stage and routed
+databases (``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``)
+equal R16's byte for byte, and its ECO stage's ``6_final.odb`` equals
+R18's. Its global-route database differs in bytes, with the same repair
+and the same routed result. Sign-off's figures equal R18's except the
+simulation's run time, and ``runs/signoff.csv`` is unchanged. The verdict
+is SIGNOFF PASS with 28 checks in the clone, which cannot reach the lock,
+and SIGNOFF PASS with 30 checks, the lock included, from the project's
+folder on R19's results. The own checks end as in R18: only the clock
+report's insertion at ss fails.
+
 Layout
 ------
 

@@ -6,7 +6,7 @@ bonham-llr is the line-locked video resampler of an automotive composite-video d
 
 ## Targets and results
 
-Figures are those of run R18: R15's placement (commit 6f31ef8), R16's tree stage and routing (commit 1ff1e23), and the ECO stage of commit c6190b2, judged by `make signoff` at 42bf39d (`runs/r18_signoff.rst`), unless a row names another run. Release 1.0 is run R12 (below).
+Figures are those of run R18: R15's placement (commit 6f31ef8), R16's tree stage and routing (commit 1ff1e23), and the ECO stage of commit c6190b2, judged by `make signoff` at 42bf39d (`runs/r18_signoff.rst`), unless a row names another run. Run R19, `make signoff` at 42bf39d from a clean checkout, rebuilt the same final database byte for byte and gave the same figures. Release 1.0 is run R12 (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
