@@ -180,12 +180,13 @@ set expected {
     {"register data" "synchronizer first stage" "output port"}
   "functional leg enable closes"
     {"controller gate enable"}
+  "scan-closed flag"
+    {"synchronizer first stage"}
   "holds both test controls low"
     {"scan enable" "clock gate test enable" "controller logic" "controller gate enable" "reset synchronizer"
       "synchronizer first stage"}
-  "raises both test controls"
-    {"scan enable" "clock gate test enable" "controller logic" "controller gate enable" "reset synchronizer"
-      "synchronizer first stage"}
+  "Shift mode raises scan_mode"
+    {"controller logic" "controller gate enable" "reset synchronizer" "synchronizer first stage"}
   "holds scan_en low with scan_mode raised"
     {"scan enable" "clock gate test enable" "controller logic" "controller gate enable" "reset synchronizer"
       "synchronizer first stage"}
