@@ -151,7 +151,7 @@ HANDOFF_FILES := $(HANDOFF)/bonham_llr.gds $(HANDOFF)/bonham_llr.lef $(HANDOFF)/
   $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).spef $(HANDOFF)/bonham_llr_$(corner).lib) \
   $(foreach mode,$(MODES),$(HANDOFF)/bonham_llr_$(mode).sdc)
 
-.PHONY: views handoff clock-report signoff
+.PHONY: views handoff clock-report scan-enable-report signoff
 .NOTPARALLEL: signoff
 views: $(HANDOFF_FILES)
 
@@ -232,6 +232,19 @@ clock-report: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).s
 	done; \
 	exit $$status
 
+# OWN SCAN ENABLE REPORT
+# scan_en's setup and hold in shift to every pin that it reaches, at each
+# corner with its extracted parasitics.
+scan-enable-report: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).spef)
+	@mkdir -p $(FLOW_BUILD)/reports
+	status=0; \
+	for corner in $(CORNER_NAMES); do \
+	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF)/bonham_llr_$$corner.spef CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
+	    REPORT=$(FLOW_BUILD)/reports/scan_enable_$$corner.rpt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/scan_enable_report.tcl || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 # Rebuilds every result from the sources to GDS and the hand-off views, runs
 # the design's own checks on the routed layout, and then the sign-off command,
@@ -240,6 +253,7 @@ clock-report: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/bonham_llr_$(corner).s
 signoff: final-eco handoff
 	status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-enable-report || status=1; \
 	$(MAKE) --no-print-directory floorplan-check PLACED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory controller-routed || status=1; \
