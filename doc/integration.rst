@@ -384,6 +384,27 @@ at ss in run R12, see above). In func and capture the tester ignores chain data,
 so both are bounded by a 40 ns maximum delay with no hold check.
 ``scan_out`` is the only output not driven straight from a flip-flop.
 
+``scan_en`` reaches the ``SCE`` pins of 5,754 scan flops and six functional
+clock gates, the scan-leg gate enables of both controllers and their two
+scan-closed synchronizers. ``make scan-enable-report`` on run R18's final
+database, with the committed shift SDC and the hand-off parasitics, gives the
+slack below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - corner
+     - least setup slack (ns)
+     - least hold slack (ns)
+   * - ss
+     - +1.107 (clk_adc scan-closed synchronizer), +1.859 (clk_adc scan-leg
+       gate), +5.633 (``SCE``)
+     - +20.166 (``SCE``)
+   * - ff
+     - +11.657 (clk_adc scan-leg gate)
+     - +19.966 (``SCE``)
+
 Port budgets
 ------------
 
@@ -435,14 +456,21 @@ still in that mode. The SDC drives every input from a
      - 11.574 and 18.518 ns, no hold
      - as func
      - as func
-   * - ``scan_mode``, ``scan_en``
-     - held at 0 and 0
-     - held at 1 and 1
-     - held at 1 and 0
+   * - ``scan_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``scan_en``
+     - held at 0
+     - input 21.0 ns max after the rising edge and 0 ns min after the
+       falling edge, on scan_clk
+     - held at 0
 
-``scan_mode`` and ``scan_en`` are constants in every mode, so no mode times
-their own paths. The rule that ``scan_en`` changes only while scan_clk is low
-leaves it the rest of that low phase to reach every scan-enable pin.
+``scan_mode`` is a constant in every mode, so no mode times its own paths.
+``scan_en`` is timed in shift, where it moves, with the window that the
+test program keeps (bonham-llr plan, "Test-program rules"). Its paths into the
+controllers' scan-closed synchronizers are crossings with a 40 ns bound, which
+counts the input delay, and no hold check.
 
 Hand-off views
 --------------
@@ -549,4 +577,5 @@ of run R12 unless stated.
   plan's "Size" section now derives 52,000 from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'
   typical-only views and are estimates.
-- ``scan_en``'s delay to the scan-enable pins is not timed in any mode.
+- The slow ``scan_en`` tree limits the test program to a 1 ns window after
+  scan_clk falls (bonham-llr plan, "Test-program rules").

@@ -578,8 +578,10 @@ keeps these rules.
 
 1. ``scan_mode`` changes only while ``scan_en`` is 0 and ``rst_cfg_n`` is held
    low, because the cfg clock mux is static.
-2. ``scan_en`` changes only while scan_clk is low, so the gate latches pass
-   whole scan_clk pulses in every domain at once.
+2. ``scan_en`` changes only while scan_clk is low, and at most 1 ns after
+   scan_clk falls. The gate latches then pass whole scan_clk pulses in every
+   domain at once, and every scan-enable pin has the new value before the next
+   rising edge.
 3. ``scan_en`` rises at least 150 ns after ``scan_mode`` rises or after a
    capture trigger.
 
@@ -588,6 +590,25 @@ a half clk_pix periods after ``scan_mode`` rises (three for the synchronizer,
 one for the enable flop, half for the gate latch). A capture pair ends at most
 six periods after its trigger (three for the synchronizer, two pulses, one to
 close).
+
+Rule 2 is timed in shift. ``constraints/shift.sdc`` gives ``scan_en`` an input
+delay on scan_clk of 21 ns (max) after the rising edge, which is the falling
+edge at 20 ns (40 ns period, 50% duty) plus the 1 ns window, and of 0 ns (min)
+after the falling edge. Both count from the mean scan_clk arrival at the
+registers, as every port budget does. The rest of the low phase carries
+``scan_en`` to the ``SCE`` pins of the scan flops and functional clock gates
+and to the scan-leg gate enables of both controllers. Its paths into the two
+scan-closed synchronizers are crossings, bounded by the 40 ns period with the
+input delay counted.
+
+The window is short because the ``scan_en`` tree is slow. On run R18's layout
+its farthest pins, in the clk_adc controller, are about 11.3 ns of buffers from
+the port at ss. ``make scan-enable-report`` on R18's final database, with no
+flow stage rerun, misses setup there by 7.9 ns at ss with a 10 ns window. With
+the earliest change counted from the rising edge, it misses hold by up to
+0.082 ns at ff on read-address registers of ``u_macro_r3_chroma`` beside the
+port. As rule 2 stands, hold has about 20 ns of slack. The figures for the
+committed SDC are in the integration notes ("Scan port timing").
 
 Runt and merged pulses
 ~~~~~~~~~~~~~~~~~~~~~~
