@@ -11,7 +11,8 @@ SDC ?= constraints/func.sdc
 # The stages run through the OpenROAD flow scripts with the hooks in flow/.
 # A stage reruns only when the content of its inputs changes. Each stage
 # depends on a hash file, and every generated input, which is rewritten only
-# when its content differs.
+# when its content differs. Synthesis and placement read the func SDC and
+# the files that it sources, and the later stages read every mode's SDC.
 RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/base
 CI_RESULTS := $(FLOW_BUILD)/results/sky130hd/bonham_llr/ci
 VIEWS := $(FLOW_BUILD)/views
@@ -21,7 +22,8 @@ REPLACE_IF_CHANGED = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_INPUTS := $(wildcard constraints/*.sdc)
-SYNTH_INPUTS := design.json $(RTL) $(SDC_INPUTS) flow/config.mk flow/synth.mk flow/synth_keep.tcl
+FUNC_SDC_INPUTS := constraints/func.sdc constraints/common.sdc constraints/video_ports.sdc
+SYNTH_INPUTS := design.json $(RTL) $(FUNC_SDC_INPUTS) flow/config.mk flow/synth.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/wrappers.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/keepout.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/wrappers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl \

@@ -56,9 +56,9 @@ reason = "the SRAM view limits address transition to 0.04 ns, which no kit cell 
 # TEST-MODE CROSSINGS
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "rst_adc_n", "rst_pix_n", "rst_cfg_n"]
-reason = "through a capture pattern the tester holds the register port idle and every reset high, and changes them only between patterns"
+reason = "while the chains shift and through a capture pattern the tester holds the register port idle and every reset high, and changes them only between patterns"
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
