@@ -1004,6 +1004,8 @@ wire length inside timing-driven placement, which the flow keeps. Run R10 droppe
 the tree, but that run also moved registers and did not route, so the
 saving is not measured on a routed layout. The outline was frozen from
 run P3's placed cell area (435,350 um2) and holds R12's 512,151 um2 at 46%.
+Release 1.1 (run R22) places 51,652 cells with 520,134 um2 of cell area,
+within the planned 52,000. Its classes were not counted again.
 
 Clock distribution
 ------------------
@@ -1165,7 +1167,53 @@ that brings them within that window. On R16's routed database (run R18) it
 added seven cells to clk_adc, five of them ahead of clock gates, and two to
 clk_pix. The skew at ss fell from 0.755 to 0.487 ns in clk_adc and from
 0.593 to 0.479 ns in clk_pix, and the latest sinks stayed at 4.63 and
-5.00 ns (``runs/r18_signoff.rst``).
+5.00 ns (``runs/r18_signoff.rst``). Release 1.1 (run R22) rebuilds R18's
+layout byte for byte, so these are its figures too
+(``runs/r22_signoff.rst``).
+
+Stage budget
+~~~~~~~~~~~~
+
+Each stage of R16's distribution costs 0.24 to 0.36 ns, and most of that is
+the cell's own delay, so the latest paths only come down with fewer stages.
+The budget below is for a distribution whose every stage below the trunk's
+end is a ``clkinv_16``, which drives up to 1.25 mm of met3 in one stage, and
+a controller whose legs are enable latches and NAND cells joined by a NAND.
+It gives the latest path of each domain at ss, from the ss_100C_1v60 tables
+with the loads of R20's placement and the platform's met3 wire
+(0.215 fF/um), and it sums to 3.2 ns at most, which leaves 0.3 ns of the
+3.5 ns limit for the routed wires.
+
+========================================  ==========  ==============  ==============
+cell                                      load (pF)   clk_adc (ns)    clk_pix (ns)
+========================================  ==========  ==============  ==============
+clock pin and wire to the controller      0.02        0.08            0.08
+leg NAND (``nand2_4``)                    0.02        0.15            0.15
+select NAND (``nand2_8``)                 0.04        0.17            0.17
+trunk inverter, about 820 um              0.32-0.36   0.34            0.37
+trunk end inverter, five quadrants        0.18-0.26   0.42            0.38
+quadrant inverter, first hop (1.2 mm)     0.30        0.37            0.37
+branch repeater, second hop (1.2 mm)      0.30        0.40            0.43
+branch inverter, up to four groups        0.12        0.29            0.30
+group inverter, up to three taps          0.05        0.13            0.15
+tap buffer (``clkbuf_16``)                0.01        0.22            0.22
+tree builder's root (``clkbuf_16``)       0.05        0.27            0.27
+tree builder's leaf (``clkbuf_16``)       0.05        0.29            0.29
+total                                                 3.13            3.18
+========================================  ==========  ==============  ==============
+
+clk_adc's gated registers take the controller and the trunk (1.2 ns), a
+``clkbuf_16`` feed buffer halfway to the gate (0.46 ns), the gate
+(``sdlclkp_4``, 0.38 ns) and three levels of the tree builder (1.07 ns), so
+3.1 ns. With the gate and OR cells of the present controller the budget grows
+by 0.35 ns. Trials T15 to T19 (``runs/t15_clock_trials.rst``) measured each
+step at the tree stage, and runs R20 and R21 (``runs/r21_route.rst``) built
+it on the branch ``insertion-attempt-4``. On R21's routed wires the latest
+sinks came at 3.28 ns (clk_adc) and 3.36 ns (clk_pix), but a 1.2 mm hop
+reached 0.63 ns of slew at its far end, where the budget gave the wire's own
+RC 0.02 ns, and clk_pix's skew was 0.74 ns. The ECO stage's balance step
+could not route the 61 delay cells that it needed, so the design keeps R18's
+distribution.
 
 In shift every domain runs on ``scan_clk``. The clk_cfg tree is about 2 ns
 shorter than the trees behind the controllers, so delay cells after the cfg

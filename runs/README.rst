@@ -261,6 +261,46 @@ out. Area is the standard-cell area without macros.
      - 0 router, 0 DRC markers, 0 antenna nets
      - 51,652 placed
      - 520,134
+   * - R20
+     - 7f9c1cc, work tree (NAND controller)
+     - synthesis to global routing (stopped)
+     - not timed
+     - not timed
+     - not judged
+     - 232 tracks (163 on met3)
+     - not run
+     - not counted
+     - not counted
+   * - P4
+     - R20's synthesis, 156d7c4's channel blockages
+     - floorplan to global routing
+     - +0.116 (repair estimate after global routing)
+     - 0
+     - not judged
+     - none
+     - not run
+     - 50,235 after global routing
+     - not counted
+   * - R21
+     - 156d7c4, clean checkout
+     - routed; ECO stage stopped at its balance step
+     - -0.058 (ECO stage's own timing, ss, before repair)
+     - not summed
+     - +0.374 at ss (ECO stage's own timing)
+     - none
+     - 0 router before the ECO stage, 95 after its balance step
+     - not counted
+     - not counted
+   * - R22
+     - b9819e9 (tree of fa895f9), clean checkout
+     - synthesis to GDS, ECO, full sign-off, release 1.1
+     - +0.138 (setup, ss, func and capture)
+     - 0
+     - meets in every mode (+0.068 at ff)
+     - none
+     - 0 router, 0 DRC markers, 0 antenna nets
+     - 51,652 placed
+     - 520,134
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -273,11 +313,14 @@ left over the antenna rule, and could not route them without shorts. Trial
 T14 (in ``r15_signoff.rst``) carried the trunk across the array once on R15's
 placement, at the tree stage and global routing only. R16a and R17 are
 recorded in ``r16_signoff.rst``, and R19, which rebuilt R18 from a clean
-checkout, in ``r18_signoff.rst``.
+checkout, in ``r18_signoff.rst``. Trials T15 to T19 (``t15_clock_trials.rst``)
+compared shorter clock paths at the tree stage on R15's placement, and runs
+R20 and R21 and trial P4 (``r21_route.rst``) built the NAND controller on the
+branch ``insertion-attempt-4``. R22 (``r22_signoff.rst``) is release 1.1.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
 ``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
 ``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``, ``r18_signoff.rst``,
-``t1_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.
+``r21_route.rst``, ``r22_signoff.rst``, ``t1_clock_trials.rst``, ``t15_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.
