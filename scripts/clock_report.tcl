@@ -1,38 +1,11 @@
-# RESULTS
-set failures 0
-set lines {}
-
-proc say {line} {
-  global lines
-  puts $line
-  lappend lines $line
-}
-
-proc result {ok item detail} {
-  global failures
-  if {$ok} {
-    say "PASS $item: $detail"
-  } else {
-    say "FAIL $item: $detail"
-    incr failures
-  }
-}
+source [file join [file dirname [file normalize [info script]]] report_results.tcl]
 
 proc finish {} {
-  global failures lines
   set run "$::env(MODE) $::env(CORNER)"
   if {$::env(SPEF) eq "none"} {
     append run " (placement estimate)"
   }
-  if {$failures > 0} {
-    say "clock report $run: $failures failed"
-  } else {
-    say "clock report $run: all passed"
-  }
-  set report [open $::env(REPORT) w]
-  puts $report [join $lines \n]
-  close $report
-  exit [expr {$failures > 0}]
+  finish_report "clock report $run"
 }
 
 # INPUTS

@@ -1,34 +1,7 @@
-# RESULTS
-set failures 0
-set lines {}
-
-proc say {line} {
-  global lines
-  puts $line
-  lappend lines $line
-}
-
-proc result {ok item detail} {
-  global failures
-  if {$ok} {
-    say "PASS $item: $detail"
-  } else {
-    say "FAIL $item: $detail"
-    incr failures
-  }
-}
+source [file join [file dirname [file normalize [info script]]] report_results.tcl]
 
 proc finish {} {
-  global failures lines
-  if {$failures > 0} {
-    say "scan enable report shift $::env(CORNER): $failures failed"
-  } else {
-    say "scan enable report shift $::env(CORNER): all passed"
-  }
-  set report [open $::env(REPORT) w]
-  puts $report [join $lines \n]
-  close $report
-  exit [expr {$failures > 0}]
+  finish_report "scan enable report shift $::env(CORNER)"
 }
 
 # INPUTS
