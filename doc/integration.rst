@@ -10,10 +10,18 @@ bonham-llr interface, and the function, floorplan and clocking in the
 bonham-llr plan. These notes give what the top must provide and what it can
 expect at the boundary.
 
-The block is not signed off. Every figure below is from run R12 (commit
-1dcd8bd), the final run, routed from synthesis and judged by ``make
-signoff``, unless the text names another run. The open items are listed at
-the end.
+Release 1.1 is run R22, a ``make signoff`` from a clean checkout at commit
+b9819e9 that built every stage from synthesis to GDS at eight threads, ran
+the ECO stage, wrote the hand-off views and ran sign-off. It rebuilt R18's
+layout. Its placed, tree-stage, routed and final databases equal those of
+run R19 byte for byte. Against R18, the shift constraints now time
+``scan_en``, and ``make signoff`` also runs the scan-enable report. Every
+figure below is from R22 unless the text names another run.
+
+Sign-off passes on R22 (SIGNOFF PASS, 28 checks). The block is still not
+signed off, because the project's clock report misses the 3.5 ns insertion
+limit at ss in both functional domains. That miss and the other open items
+are listed at the end.
 
 Pins
 ----
@@ -21,10 +29,9 @@ Pins
 Signal pins are shapes 1.2 um deep from the die edge and 0.3 um wide, at a
 pitch of 10.88 um on met3 and 9.2 um on met2. ``flow/pins.tcl`` places them
 from the frozen outline, so they move only with it. The south edge has no
-pins. The positions below were measured on run R9. The floorplan and pin
-scripts have not changed since, and R12's floorplan check finds every port on
-its edge, layer and span, with ``clk_adc`` and ``clk_pix`` 0.34 um from
-mid-height.
+pins. The positions below were measured on run R9. The pin script has not
+changed since, and R22's floorplan check finds every port on its edge, layer
+and span, with ``clk_adc`` and ``clk_pix`` 0.34 um from mid-height.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +77,11 @@ The south-west corner of the die is kept free for the ADC trim fuse bank. It
 is a square of one fifth of the die height, from (0, 0) to
 (396.58, 396.58) um. The block has no rows, no cells and no met1 to met3
 shapes there (a hard placement blockage and routing obstructions on met1,
-met2 and met3). Only met4 and met5 may cross it. In run R12 the floorplan
+met2 and met3). Only met4 and met5 may cross it. In run R22 the floorplan
 check finds no row, cell or met1 to met3 grid shape in the square, and the
 hand-off read-back finds no met1 to met3 shape in the GDS there. That the
 shapes over the square are only the power grid's met4 and met5 straps was
-measured on run R9 and not again on R12.
+measured on run R9 and not again on R22.
 
 The abstract leaves met1 to met3 open over the square for the fuse bank and
 its wiring. The fuse bank's own shapes must stay below met4.
@@ -103,7 +110,7 @@ straps themselves.
      - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 24.48 to
        1,955.68 um, each from x = 10.12 to 3,162.50 um
 
-The strap positions were not re-measured on R12. Its abstract read-back
+The strap positions were not re-measured on R22. Its abstract read-back
 finds 72 shapes of each net on met5, as above. The top connects to the
 straps on met5, since the abstract obstructs met4 over the whole outline.
 We planned for a top that feeds them at least at both ends, on the west and
@@ -126,14 +133,14 @@ top should count.
      - drop per rail
      - source
    * - every met5 pin fed, 145 mW
-     - ``VPWR`` 1.49 mV (0.08%), ``VGND`` 0.83 mV
-     - sign-off ``ir``, run R12
+     - ``VPWR`` 0.79 mV (0.044%), ``VGND`` 0.89 mV (0.049%)
+     - sign-off ``ir``, run R22
    * - fed at the west and east ends, 78 mW
      - 11.8 mV at the worst point
      - bonham-llr plan, "Power grid and IR drop"
    * - fed at the west and east ends, 145 mW
      - about 22 mV
-     - the plan's estimate scaled by the current of run R12, not run
+     - the plan's estimate scaled by the current of run R22, not run
 
 We therefore ask the top to reserve 22 mV of each rail's 54 mV for the block,
 which leaves 32 mV for the top's grid up to the strap ends. The share rests on
@@ -142,19 +149,19 @@ the power estimate below, whose SRAM part is itself an estimate.
 Power
 -----
 
-Sign-off's ``power`` check on run R12 ran the sustained PAL workload
+Sign-off's ``power`` check on run R22 ran the sustained PAL workload
 (``test=pal_workload,case=pal_long``, 1.216 ms) in func mode at
 tt_025C_1v80, with activity from a simulation without cell delays. Glitch
 power is therefore left out.
 
 ====================  ==============
-group                 run R12 (mW)
+group                 run R22 (mW)
 ====================  ==============
 SRAM macros           79.2
-clock network         35.4
+clock network         35.6
 sequential cells      19.6
-combinational cells   11.0
-total                 145.1
+combinational cells   10.8
+total                 145.2
 ====================  ==============
 
 The SRAM figure comes from the macros' typical-only Liberty views and is an
@@ -210,7 +217,7 @@ Insertion for chip-level balancing
 The table gives the clock arrival at the block's sinks, from its clock pin
 through the controller, with the extracted parasitics of each corner (ss at
 1.60 V and 100 C with maximum RC, ff at 1.95 V and -40 C with minimum RC).
-The figures come from ``make clock-report`` on run R12, as ``make signoff``
+The figures come from ``make clock-report`` on run R22, as ``make signoff``
 runs it.
 
 .. list-table::
@@ -220,64 +227,70 @@ runs it.
    * - clock and sinks
      - mode
      - corner
-     - run R12, commit 1dcd8bd (ns)
+     - run R22, commit b9819e9 (ns)
    * - clk_adc, 3,811 sinks with 8 macro pins
      - func, capture
      - ss
-     - 3.43 to 4.30, skew 0.87
+     - 4.139 to 4.626, skew 0.487
    * - clk_adc
      - func, capture
      - ff
-     - 1.31 to 1.61, skew 0.30
+     - 1.562 to 1.743, skew 0.181
    * - clk_pix, 1,898 sinks with 8 macro pins
      - func, capture
      - ss
-     - 3.58 to 4.47, skew 0.90
+     - 4.519 to 4.998, skew 0.479
    * - clk_pix
      - func, capture
      - ff
-     - 1.34 to 1.67, skew 0.33
+     - 1.676 to 1.880, skew 0.204
    * - clk_cfg, 69 sinks
      - func
      - ss
-     - 2.89 to 2.92, skew 0.03
+     - 2.947 to 2.963, skew 0.016
    * - clk_cfg
      - func
      - ff
-     - 1.05 to 1.06, skew 0.01
+     - 1.117 to 1.126, skew 0.008
    * - scan_clk, 5,778 sinks with 16 macro pins
      - shift
      - ss
-     - 5.15 to 6.20, skew 1.05
+     - 5.369 to 6.880, skew 1.511
    * - scan_clk
      - shift
      - ff
-     - 1.89 to 2.32, skew 0.43
+     - 2.023 to 2.603, skew 0.579
    * - scan_clk, cfg domain
      - capture
      - ss / ff
-     - 5.15 to 5.18 / 1.89 to 1.90
+     - 5.369 to 5.385 / 2.023 to 2.031
 
 The limits are 3.5 ns of insertion for clk_adc and clk_pix and 0.6 ns of
-skew within each domain in every mode. At ss both functional clocks miss
-them in run R12, and at ff they meet them. In shift each domain keeps the
-skew of its functional tree (0.87 ns for clk_adc's and 0.90 ns for clk_pix's
-at ss), so those two domains miss the skew limit there too at ss. The clock
-report sets no limit across domains. Twelve sinks of each controller (its
-own registers and its reset synchronizer) hang on the port buffer ahead of
-the controller, at 0.32 ns (ss) and 0.12 to 0.13 ns (ff).
+skew within each domain in every mode. At ss both functional clocks miss the
+insertion limit in run R22 and meet the skew limit. At ff they meet both. In
+shift each domain keeps the skew of its functional tree (0.487 ns for
+clk_adc's and 0.479 ns for clk_pix's at ss), so shift meets the skew limit
+too. The clock report sets no limit across domains, where scan_clk spreads
+over 1.511 ns at ss. Twelve sinks of each controller (its own registers and
+its reset synchronizer) hang on the port buffer ahead of the controller, at
+0.32 to 0.33 ns (ss) and 0.12 to 0.13 ns (ff).
 
 Port budgets count from the mean clock arrival at the block's port registers.
-Sign-off's ``clocks`` check gives these arrivals for run R12.
+Sign-off's ``clocks`` check gives these arrivals for run R22.
 
 =========================  ================  ==========  ==========  ==========
 clock (mode)               port registers    ss (ns)     tt (ns)     ff (ns)
 =========================  ================  ==========  ==========  ==========
-clk_adc (func, capture)    20                3.564       1.985       1.335
-clk_pix (func, capture)    40                3.635       2.027       1.363
-clk_cfg (func)             52                2.760       1.515       1.000
-scan_clk (shift)           16                5.358       3.020       2.007
+clk_adc (func, capture)    20                4.112       2.303       1.551
+clk_pix (func, capture)    40                4.541       2.541       1.706
+clk_cfg (func)             52                2.814       1.602       1.069
+scan_clk (shift)           5,754             6.173       3.499       2.327
 =========================  ================  ==========  ==========  ==========
+
+In shift every scan flop is a port register, because ``scan_en`` is timed
+there and reaches its ``SCE`` pin. Release 1.0 (run R12) held ``scan_en`` by
+case analysis in shift and counted only the 16 registers at ``scan_in`` and
+``scan_out``.
 
 Resets
 ------
@@ -314,8 +327,9 @@ The flow stitches eight chains by location after placement. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, with a ``dlxtn`` lockup latch wherever
 it passes from one domain to the next. The controllers' registers and the
 reset synchronizers are not scanned. The chains below are those of run
-R12, and the scan shift simulation passes through all eight on its routed
-netlist.
+R22, from the flow's chain report. The scan shift simulation traces all
+eight on R22's final database and finds each chain's length at ``scan_out``
+as in the report.
 
 =====  ======  =================  ==============
 chain  flops   domains            lockup latches
@@ -369,7 +383,7 @@ of the bonham-llr plan ("Test-program rules") and runs in this order.
 
 Through a capture pattern the register port stays idle and every reset
 stays high, and they change only between patterns. The controller
-simulations (RTL, and the routed cells at ss and ff on run R12) run the mode
+simulations (RTL, and the routed cells at ss and ff on run R22) run the mode
 changes, shifts and triggers of this program at several phase offsets, with
 each trigger high for 60 ns and 150 ns between a trigger's fall and the next
 step, with scan_clk both running and stopped.
@@ -379,16 +393,16 @@ Scan port timing
 
 In shift, ``scan_in`` has an input delay of 0 ns (min) to 16.0 ns (max) and
 ``scan_out`` an output delay of 0 ns to 16.0 ns, both on scan_clk and
-counted from the mean scan_clk arrival at the scan port registers (5.358 ns
-at ss in run R12, see above). In func and capture the tester ignores chain data,
+counted from the mean scan_clk arrival at the port registers (6.173 ns at
+ss in run R22, see above). In func and capture the tester ignores chain data,
 so both are bounded by a 40 ns maximum delay with no hold check.
 ``scan_out`` is the only output not driven straight from a flip-flop.
 
 ``scan_en`` reaches the ``SCE`` pins of 5,754 scan flops and six functional
 clock gates, the scan-leg gate enables of both controllers and their two
-scan-closed synchronizers. ``make scan-enable-report`` on run R18's final
-database, with the committed shift SDC and the hand-off parasitics, gives the
-slack below.
+scan-closed synchronizers, 5,764 pins in all. ``make scan-enable-report``
+in run R22, with the shift SDC and the hand-off parasitics, gives the slack
+below.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +493,8 @@ Hand-off views
 existing run into ``build/flow/handoff/`` and reads each one back. It never
 starts a flow stage. ``RESULTS`` (or ``FINAL_ODB`` and ``FINAL_GDS``) and
 ``HANDOFF`` point it at another run and folder. ``make signoff`` runs it after
-the GDS. In the ``make signoff`` run on R12 it wrote every view below and
-read each one back without a failure.
+the GDS. In run R22 it wrote every view below and read each one back, and
+every read-back log ends without a failure.
 
 .. list-table::
    :header-rows: 1
@@ -527,11 +541,11 @@ The integrator should note the following.
   arrivals above or from the timing models.
 - The timing models are made in func mode only. Shift and capture at the top
   need the netlist, the SPEF and the mode SDCs.
-- The abstract of run R12 carries obstructions on met1 to met4 only, none
+- The abstract of run R22 carries obstructions on met1 to met4 only, none
   of them on met1 to met3 in the keep-out (read-back in ``make signoff``).
   That met1 to met3 are obstructed over the rest of the outline and met4
   over the whole of it was measured on run R9's abstract and not again on
-  R12. li1 and met5 carry no obstruction. The top must keep its own li1 out
+  R22. li1 and met5 carry no obstruction. The top must keep its own li1 out
   of the outline. met5 holds only the supply straps.
 - Only the ss and ff corners are handed off. Sign-off also times tt.
 
@@ -539,43 +553,28 @@ Open items
 ----------
 
 These stand in ``signoff/pending`` or in the run records, and each is a figure
-of run R12 unless stated.
+of run R22 unless stated.
 
-- The block is not signed off. ``make signoff`` on R12 ends SIGNOFF OPEN,
-  with the antenna and electrical checks open, and the project's clock
-  report misses at ss. Setup and hold meet in every mode and corner, with the least
-  setup slack +0.73 ns (func and capture, ss) and the least hold slack
-  +0.022 ns (ff). The shift hold miss of R9 at ``scan_in[3]`` is gone,
-  with the ``scan_in`` delay cells in the layout.
-- Clock insertion and skew at ss miss their limits in func and capture.
-  clk_adc reaches 4.30 ns with 0.87 ns of skew and clk_pix 4.47 ns with
-  0.90 ns, against 3.5 ns and 0.6 ns. In shift the two domains keep the same
-  skew. The fast corner meets both in every mode.
-- Slew exceeds 0.5 ns on 200 pins at ss, 3 at tt and none at ff. Among them
-  are 133 antenna diode pins (worst 0.68 ns), 18 clock distribution pins
-  (worst the clk_pix repeaters' inputs, 0.84 ns), 17 placement buffers and
-  12 SRAM ``din0`` pins. No pin misses its capacitance or fanout limit.
-- Four nets break an antenna rule after five rounds of repair, three on SRAM
-  ``din0`` pins on met4 and one on a ``csb1`` pin on met3. The ECO trial E3
-  on R12's database cleared all four with buffers beside the pins, but the
-  router ended at 25 violations, all shorts, so nothing was written
-  (``runs/e3_eco_antenna.rst``).
-- Global routing of R12 ends 514 tracks over, and 163 of the 204 entries
-  of its congestion report lie in the cells at the macros' top edges. The
-  detailed router still reaches 0 violations. Run R13 (branch
-  ``trial-r13``), with the macro tops 0.1 um below the 6.9 um global-route
-  grid, reached 340 tracks over at global routing (``runs/r13_route.rst``).
-  It routed to 0 violations with 5 antenna nets and 279 slew pins at ss.
-- R9's layout holds a met2 short against the obstruction of
-  ``u_macro_r1_chroma``, which DRC and LVS cannot see inside the black-box
-  SRAM, and sign-off's routing check passed it. Tried again with signoff
-  1.6d on a copy of R16's layout with a met2 and a met3 wire drawn into an
-  SRAM's obstruction, the check reports both as shorts. R9's database is no
-  longer built, so its own short was not tried again. The check reads 0
-  router violations on R16.
-- The block places 52,274 cells against the 35,000 first planned. The
-  plan's "Size" section now derives 52,000 from R12's cell classes.
+- The block is not signed off. Sign-off passes, but ``make signoff`` ends
+  with an error because the project's clock report misses the insertion
+  limit at ss. The project's other checks pass: the scan-enable report,
+  the floorplan check, the scan shift simulation, the controller simulation
+  on the routed cells at ss and ff, and the bench at five seeds (60 of 60
+  runs). Setup and hold meet in every mode and corner, with the least setup
+  slack +0.138 ns (func and capture, ss) and the least hold slack
+  +0.068 ns (ff).
+- Clock insertion at ss misses 3.5 ns in func and capture. clk_adc reaches
+  4.63 ns and clk_pix 5.00 ns. Skew meets 0.6 ns in every domain and mode
+  (0.487 ns and 0.479 ns at ss), and the fast corner meets both limits
+  (1.74 ns and 1.88 ns). The distributions of runs R12, R15 and R16 and
+  trials T1 to T14 all missed the insertion limit.
+- The block places 51,652 cells against the 35,000 first planned. The
+  plan's "Size" section derives 52,000 from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'
   typical-only views and are estimates.
-- The slow ``scan_en`` tree limits the test program to a 1 ns window after
-  scan_clk falls (bonham-llr plan, "Test-program rules").
+- The ``scan_en`` tree is slow. Its farthest pins, in the clk_adc
+  controller, lie about 11 ns of buffers from the port at ss (11.3 ns,
+  measured on R18's layout, which R22 rebuilt unchanged), so the test
+  program may change ``scan_en`` only in a 1 ns window after scan_clk falls
+  (bonham-llr plan, "Test-program rules"). That window leaves +1.107 ns of
+  setup slack at ss (see "Scan port timing").
