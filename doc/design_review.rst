@@ -6,7 +6,15 @@ ordinary operation, limits, errors and mode changes, and the budgets. Each
 finding below has its failing case, its severity, the fix now in ``plan.rst``
 or ``interface.rst`` (or the reason for none), and the test or run that covers
 it. Bench runs are named by their plusargs. The status gives the result of the
-last run that covers the item, at the commit named in ``runs/README.rst``.
+last run that covers the item.
+
+Release 1.1 is run R22, ``make signoff`` from a clean checkout at commit
+b9819e9, whose tree is that of fa895f9. Its placed, tree-stage, routed and ECO
+databases equal those of runs R18 and R19 byte for byte, so it judges R18's
+layout. Sign-off gives SIGNOFF PASS with 28 checks, and of the design's own
+checks only the clock report's insertion at ss fails (DR-5). In R22 every
+bench run passes on the RTL and on the synthesized and routed netlists, and at
+seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +38,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
      - ``+test=overrun`` (source 1% fast, reader held, several overruns),
        ``+test=sources`` and ``+test=backlog_drain`` (no sync for 192 us,
        then a normal signal)
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-2
      - A 922-word line in a 2,048-word ring could start at any word, so nine
        lines in ten spread over four macros per channel instead of two.
@@ -39,7 +47,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        written to both slots.
      - RTL slot assertion in every bench run, exact-output checks of
        ``+test=pal_workload`` and ``+test=ntsc_workload``
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-3
      - The scan leg's enable was synchronized in scan_clk. At shift to capture
        two slow scan_clk edges still reached the adc and pix flops, and at
@@ -51,7 +59,9 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
      - ``tests/controller``, pulses counted in each domain around every
        ``scan_en`` edge and trigger, scan_clk running and stopped, eight phase
        offsets or more
-     - passes at 10 offsets
+     - passes at 10 offsets at commit fa895f9, and
+       ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
+       run R22's routed layout
    * - DR-4
      - After an even number of writes both toggles were 0. An adc reset put
        the shadow back to PAL with nothing to reload while the register read
@@ -64,7 +74,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
      - ``+test=resets``, ``+test=register_port`` (both toggle parities against a
        reset at each handshake phase, a write and a status read in the first
        cycle after each reset)
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-5
      - With clock pins anywhere and no trunk plan, the farthest clk_adc sinks
        were 2.85 mm away, and insertion was 3.46 ns at ss before extraction and
@@ -75,9 +85,14 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
      - trial tree after placement, then the project's clock script after the
        tree and after routing at both corners
-     - open: routed (run R12) at ss, clk_adc 3.43 to 4.30 ns with 0.87 ns
-       skew, clk_pix 3.58 to 4.47 ns with 0.90 ns skew; the fast corner
-       meets both
+     - open: routed (run R22) at ss in func and capture, clk_adc 4.14 to
+       4.63 ns and clk_pix 4.52 to 5.00 ns. Skew is 0.487 and 0.479 ns,
+       within 0.6 ns in every mode, and the fast corner meets both (1.56 to
+       1.74 ns and 1.68 to 1.88 ns). A fourth attempt, with NAND controller
+       legs after trials T15 to T19 (``runs/t15_clock_trials.rst``), met the
+       limit on run R21's routed tree before the ECO stage's balance step,
+       whose reroute of 109 nets failed, so it did not land
+       (``runs/r21_route.rst``).
    * - DR-6
      - The writer divided by its own beat count and the reader counted beats
        from its own copy, one or two lines later. After a change from NTSC to
@@ -87,7 +102,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
      - The descriptor carries the standard and the mode latched at the line's
        own edge, and the reader takes them only from there.
      - ``+test=standard_change``
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-7
      - A clk_pix register loaded only at a line start. With no video, a second
        write to it either hung the port or changed data under a pending load.
@@ -97,7 +112,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        once when the domain is idle.
      - ``+test=register_port``, repeated writes with and without video, value
        and first line checked
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-8
      - The master drops ``cfg_req`` one edge after ``cfg_ack``, so the block
        sampled the old request again and its acknowledge was taken for the
@@ -107,7 +122,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        ``interface.rst`` states.
      - ``+test=register_port``, back-to-back accesses, a write right after a
        status read, a read right after a write to one address
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-9
      - Logically exclusive clock groups between clk_adc and clk_pix in capture
        removed the bound from every crossing, and sign-off's ``constrained``
@@ -119,7 +134,8 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
      - ``signoff run --only timing`` in capture, ``constrained`` and
        ``exceptions`` clean
      - ``constrained``, ``exceptions`` and ``crossings`` pass in all modes on
-       the routed layout (run R6)
+       the routed layout, with a reason for each of the 57 exceptions
+       (run R22)
    * - DR-10
      - A 70 um read channel has 82 usable met3 tracks against the 126 to 134
        planned nets, and the middle write channel 58 against about 75.
@@ -130,11 +146,10 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - open: global route ends with 514 tracks over in run R12, 163 report
-       entries at the macros' top edges, whose edge cells the router gives no
-       upward capacity; with the macro tops moved onto the 6.9 um grid a
-       trial on R12's database ended at 337, the rest in read channel B and
-       the middle write channel; vertical channel widened to 120 um
+     - passes: global routing in run R22 ends with no overflow on any
+       layer, and the routed database that follows equals R16's and R19's
+       byte for byte. R16's branch distribution first removed the overflow
+       (R12: 514 tracks over, R15: 748). The vertical channel is 120 um wide.
    * - DR-11
      - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
        the address pins is met only by a ``clkinv_16`` within 30 um, so 144
@@ -144,15 +159,18 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        without the limit, the SDC's own limit there, the pins listed as macro
        pins with the reason, ``wmask0`` tied high.
      - sign-off's electrical check after routing
-     - macro pins held to the SDC's limit (run R6); electrical fails elsewhere,
-       see ``signoff/pending``
+     - the 144 macro pins are held to the SDC's limit, and ``electrical``
+       finds no slew, capacitance or fanout miss in any mode or corner
+       (run R22)
    * - DR-12
      - Once skew and clock OCV count, a clk_adc stage at ss has about 8.75 ns
        before wire, so seven full-adder levels (8.6 ns) left 0.15 ns.
      - medium
      - Six full-adder levels budgeted per clk_adc stage.
      - placed timing at ss with scan flops, clock gates, OCV and uncertainty
-     - routed setup met at ss, +1.12 ns (run R5)
+     - routed setup met at ss in func and capture (run R22). The worst
+       clk_adc path, in the burst tracker, has +0.99 ns, and the design's
+       worst, on clk_pix, +0.138 ns.
    * - DR-13
      - The throughput figure counted only lines whose successor was queued when
        they began, which needs a full line of backlog that a two-slot buffer
@@ -162,7 +180,7 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        beat, and a workload that holds the reader for a line to create them.
      - ``+test=pal_workload`` and ``+test=ntsc_workload`` print the figures, and
        sign-off's ``goals`` check reads them
-     - passes, 3,456 and 3,432
+     - passes, 3,456 and 3,432 (run R22)
    * - DR-14
      - The limits file allows 70,000 cells, twice the planned 35,000.
      - low
@@ -170,8 +188,8 @@ last run that covers the item, at the commit named in ``runs/README.rst``.
        synthesis settings alone move the count by about half. The placed-cell
        count against 35,000 is tracked, with ``TAPS`` as its parameter.
      - placed-cell count in each run record
-     - 52,274 placed in run R12; the plan's size is corrected from that run
-       (``plan.rst``, "Size")
+     - 51,652 placed in run R22 (R12: 52,274). The plan's size is corrected
+       from R12 (``plan.rst``, "Size").
 
 Further cases
 -------------
@@ -198,7 +216,8 @@ A second reading of the plan found four more faults.
      - ``+test=resets`` (each reset alone in mid-traffic, at its minimum length,
        in each cycle of a transfer), ``tests/reset_x``, sign-off's crossings
        check
-     - passes (bench, tests/reset_x); crossings check not run
+     - passes (bench and ``crossings`` in every mode, run R22), and
+       ``tests/reset_x`` passes at commit fa895f9
    * - DR-16
      - A dropped line left a gap in the monotonic word counts. A Gray-coded
        release count cannot cross such a gap, which is a multi-bit jump, unless
@@ -207,7 +226,7 @@ A second reading of the plan found four more faults.
      - The writer rewinds its local count to the dropped line's start. Counts
        stay contiguous, and only the release count crosses.
      - ``+test=overrun``, ``+test=blanking_drop``, ``+test=ratio_sweep``
-     - passes (bench)
+     - passes (bench, run R22)
    * - DR-17
      - A source 50 ppm fast fills the one-line backlog after about 20,000 lines
        (1.3 s). The overrun rule then drops whichever line is being written,
@@ -217,7 +236,7 @@ A second reading of the plan found four more faults.
        vertical-interval line is dropped on purpose and counted in
        BLANKING_DROP_COUNT. The overrun rule stays as the fallback.
      - ``+test=blanking_drop``
-     - passes, one drop per backlog event
+     - passes (bench, run R22), with one line of 16 dropped
    * - DR-18
      - The scan leg had no interlock with the functional leg. Raising
        ``scan_mode`` and ``scan_en`` while the functional clock ran could open
@@ -228,7 +247,9 @@ A second reading of the plan found four more faults.
        includes ``~functional_leg_open``, and the test-program rules order
        ``scan_mode``, ``scan_en`` and a 150 ns wait.
      - ``tests/controller``
-     - passes at 10 offsets
+     - passes at 10 offsets at commit fa895f9, and
+       ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
+       run R22's routed layout
 
 The analysis of the surviving mutants after RTL freeze found one more.
 
@@ -258,8 +279,9 @@ The analysis of the surviving mutants after RTL freeze found one more.
        until the flag sets and drains in the gap before lock, ADC_STATUS is
        read after the next push, and the vertical interval that follows must
        lose no line
-     - passes (bench). The frozen RTL fails it, with ADC_STATUS 0x0004 after
-       the drain and the first line of the vertical interval dropped
+     - passes (bench, run R22). The frozen RTL fails it, with ADC_STATUS
+       0x0004 after the drain and the first line of the vertical interval
+       dropped
 
 The ratio sweep runs the two clocks at non-integer ratios around nominal, as
 in "Lesson 10: asynchronous FIFO verification", section 3, "Stress test: random
@@ -273,7 +295,7 @@ Weaknesses of the bench
 Runs of the bench at seeds 1 to 5 (``make bench-seeds``) found three faults in
 the bench itself, with the RTL behaving as ``interface.rst`` describes. All
 three are fixed in the bench, and every run now passes at seeds 1 to 5 and at
-the default seed that sign-off uses.
+the default seed that sign-off uses (run R22, 60 of 60 at seeds 1 to 5).
 
 - ``+test=register_port +seed=3``: the latency check took the time one
   clk_cfg cycle after the acknowledge and compared it with the bound for the
@@ -309,14 +331,14 @@ Some limits remain:
   (``tests/bench_seeds/cells.sv``). Under Verilator the bench fails with the
   kit's UDP models of these cells.
 
-Sign-off's mutant check on the RTL with the DR-19 fix (patience 16) caught 27
-of 30 mutants and 17 of 20 control mutants. ``+test=backlog_drain`` catches
-mutant 111 (the clear condition of the backlog flag stuck at 0), which survived
-while the clear rule could not act. The equivalence proofs of mutants 0
-(``divide_steps`` not reset) and 12 (``total[24]`` of the clamp stuck at 0)
-stopped at their time limit with patience 4. With 8 the proof of mutant 0
-completes, and with 16 both do. Three survivors remain, and no new test was
-written for them:
+In run R22, sign-off's mutant check on the RTL with the DR-19 fix (patience
+16) caught 27 of 30 mutants and 17 of 20 control mutants, and proved four and
+two others equivalent. ``+test=backlog_drain`` catches mutant 111 (the clear
+condition of the backlog flag stuck at 0), which survived while the clear rule
+could not act. The equivalence proofs of mutants 0 (``divide_steps`` not
+reset) and 12 (``total[24]`` of the clamp stuck at 0) stopped at their time
+limit with patience 4. With 8 the proof of mutant 0 completes, and with 16 both
+do, as in R22. Three survivors remain, and no new test was written for them:
 
 - Mutant 5 (bit 7 of ``broad_from_predicted``) acts only where a broad pulse
   ends on the sample of a prediction. The specification leaves that order
@@ -328,3 +350,8 @@ written for them:
 - Mutant 17 (the pix controller's reset synchronizer bypassed) delays the pix
   reset release only when ``scan_mode`` toggles during the reset, and the
   specification does not fix that release time.
+
+The three control survivors, 91 (``broad_valid`` inverted where
+``broad_from_previous`` loads), and 103 and 106 (``!mix_strobe`` and
+``!coefficient_valid`` stuck at 1 in the burst tracker's ``drained``), have
+not been analyzed.
