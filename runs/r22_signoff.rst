@@ -18,9 +18,10 @@ equal R19's byte for byte, so R22's layout is R18's.
 Sign-off
 --------
 
-``signoff run`` in the clone gives SIGNOFF PASS with 28 checks; the lock,
-which the clone cannot reach, passes from the project's folder on R22's
-results, and so does ``signoff run signoff/bonham_llr.toml --release``.
+``signoff run`` in the clone gives SIGNOFF PASS with 28 checks. From the
+project's folder on R22's results, ``signoff run signoff/bonham_llr.toml
+--release`` gives SIGNOFF PASS with 30 checks, the lock and the record of
+``runs/signoff.csv`` among them.
 
 ======================  ========================================================
 check                   result
