@@ -69,6 +69,7 @@ module register_file
   logic [1:0] domain_request;
   logic [1:0] domain_return;
   logic [1:0] domain_return_sync;
+  logic [1:0] domain_return_seen;
   logic [1:0] domain_busy;
   logic [1:0] domain_ready;
   logic [1:0] domain_quiet;
@@ -78,6 +79,7 @@ module register_file
   logic copy_write;
 
   logic adc_request_sync;
+  logic adc_request_seen;
   logic adc_return;
   logic adc_cfg_running;
   logic adc_capture;
@@ -93,6 +95,7 @@ module register_file
   logic [15:0] adc_burst_phase_snapshot;
 
   logic pix_request_sync;
+  logic pix_request_seen;
   logic pix_return;
   logic pix_cfg_running;
   logic pix_capture;
@@ -175,10 +178,21 @@ module register_file
 
   assign domain_return = {pix_return, adc_return};
 
+  // A target's reset clears its return toggle, and that edge must never complete an access. The return therefore
+  // passes one flop more than the reset, so a cleared return arrives with or after domain_running falling, even when
+  // the two first stages resolve one edge apart.
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      domain_return_seen <= 2'b00;
+    end else begin
+      domain_return_seen <= domain_return_sync;
+    end
+  end
+
   // HANDSHAKE CONTROL IN CFG
   // A reload is sent whenever a target is running but has not received the cfg copies since its own or the cfg reset.
-  assign domain_quiet = ~domain_busy & ~(domain_request ^ domain_return_sync);
-  assign domain_done = domain_busy & ~(domain_request ^ domain_return_sync);
+  assign domain_quiet = ~domain_busy & ~(domain_request ^ domain_return_seen);
+  assign domain_done = domain_running & domain_busy & ~(domain_request ^ domain_return_seen);
   assign reload_start = domain_running & domain_quiet & ~domain_ready;
 
   always_comb begin
@@ -308,7 +322,17 @@ module register_file
     .q     (adc_cfg_running)
   );
 
-  assign adc_capture = adc_cfg_running & (adc_request_sync ^ adc_return);
+  // A cfg reset clears the request toggle. The request passes one flop more than adc_cfg_running, so that edge
+  // never starts a capture.
+  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      adc_request_seen <= 1'b0;
+    end else begin
+      adc_request_seen <= adc_request_sync;
+    end
+  end
+
+  assign adc_capture = adc_cfg_running & (adc_request_seen ^ adc_return);
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
@@ -316,7 +340,7 @@ module register_file
     end else if (!adc_cfg_running) begin
       adc_return <= 1'b0;
     end else if (adc_capture) begin
-      adc_return <= adc_request_sync;
+      adc_return <= adc_request_seen;
     end
   end
 
@@ -373,7 +397,15 @@ module register_file
     .q     (pix_cfg_running)
   );
 
-  assign pix_capture = pix_cfg_running & (pix_request_sync ^ pix_return);
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_request_seen <= 1'b0;
+    end else begin
+      pix_request_seen <= pix_request_sync;
+    end
+  end
+
+  assign pix_capture = pix_cfg_running & (pix_request_seen ^ pix_return);
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
@@ -381,7 +413,7 @@ module register_file
     end else if (!pix_cfg_running) begin
       pix_return <= 1'b0;
     end else if (pix_capture) begin
-      pix_return <= pix_request_sync;
+      pix_return <= pix_request_seen;
     end
   end
 
