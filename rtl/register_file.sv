@@ -64,6 +64,10 @@ module register_file
   logic video_mode;
   logic [9:0] sync_threshold;
   logic reader_hold;
+  logic sent_standard;
+  logic sent_mode;
+  logic [9:0] sent_threshold;
+  logic sent_hold;
 
   logic [1:0] domain_running;
   logic [1:0] domain_request;
@@ -76,6 +80,7 @@ module register_file
   logic [1:0] domain_done;
   logic [1:0] reload_start;
   logic [1:0] access_start;
+  logic [1:0] request_start;
   logic copy_write;
 
   logic adc_request_sync;
@@ -202,7 +207,7 @@ module register_file
     end
   end
 
-  // The cfg copy moves only while no transfer is in flight and none starts on the same edge, so the bundle is stable whenever the target samples it.
+  // The cfg copy moves only while no transfer is in flight and none starts on the same edge.
   assign copy_write = (access_state == ACCESS_WAIT) & ~copy_written & domain_quiet[access_target] & ~reload_start[access_target];
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
@@ -216,7 +221,7 @@ module register_file
           domain_request[target] <= 1'b0;
           domain_busy[target] <= 1'b0;
           domain_ready[target] <= 1'b0;
-        end else if (reload_start[target] || access_start[target]) begin
+        end else if (request_start[target]) begin
           domain_request[target] <= ~domain_request[target];
           domain_busy[target] <= 1'b1;
         end else if (domain_done[target]) begin
@@ -279,6 +284,22 @@ module register_file
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // BUNDLES SENT WITH EACH REQUEST
+  // A target samples the bundle some cycles after the request toggles. These registers load only on that toggle and
+  // have no reset, so a cfg reset never changes a bundle that a target may be sampling.
+  assign request_start = domain_running & (reload_start | access_start);
+
+  always_ff @(posedge clk_cfg) begin
+    if (request_start[ADC]) begin
+      sent_standard <= video_standard;
+      sent_mode <= video_mode;
+      sent_threshold <= sync_threshold;
+    end
+    if (request_start[PIX]) begin
+      sent_hold <= reader_hold;
     end
   end
 
@@ -351,9 +372,9 @@ module register_file
       adc_mode_staged <= 1'b0;
       adc_threshold_staged <= SYNC_THRESHOLD_DEFAULT;
     end else if (adc_capture) begin
-      adc_standard_staged <= video_standard;
-      adc_mode_staged <= video_mode;
-      adc_threshold_staged <= sync_threshold;
+      adc_standard_staged <= sent_standard;
+      adc_mode_staged <= sent_mode;
+      adc_threshold_staged <= sent_threshold;
     end
   end
 
@@ -422,7 +443,7 @@ module register_file
     if (!rst_pix_n) begin
       pix_hold_staged <= 1'b0;
     end else if (pix_capture) begin
-      pix_hold_staged <= reader_hold;
+      pix_hold_staged <= sent_hold;
     end
   end
 
