@@ -70,12 +70,12 @@ reason = "Gray-coded hand-off pointers (Asynchronous FIFO design: Gray-code almo
 scheme = "reset"
 modes = ["func"]
 from = ["rst_adc_n", "rst_pix_n", "rst_cfg_n", "u_reset_sync_adc.u_stage2", "u_reset_sync_cfg.u_stage2", "u_reset_sync_pix.u_stage2"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, and reaches another domain only through that domain's two-flop synchronizer as a synchronous clear"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, and reaches another domain as a synchronous clear through that domain's two-flop synchronizer. Where a reset clears a handshake toggle or a hand-off pointer or count at once, that change also crosses as data and is never used: the register port's return toggles pass a third clk_cfg flop and its request toggles a third flop in their target, so each arrives with or after the clear of the same reset, and an access completes only while its target is seen running; the hand-off's pointers and release count reach the other side only through its descriptor valid flag, write pointer and release count registers, which that side's clear also resets, and the reader takes no line and the writer changes no state while the clear is active, from one edge later at most. A cfg reset leaves the bundles that the targets sample unchanged, since they have no reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.reader_hold", "u_register_file.sync_threshold", "u_register_file.video_standard", "u_register_file.video_mode", "u_register_file.adc_backlog_snapshot", "u_register_file.adc_blanking_drop_count_snapshot", "u_register_file.adc_burst_phase_snapshot", "u_register_file.adc_field_snapshot", "u_register_file.adc_line_length_snapshot", "u_register_file.adc_locked_snapshot", "u_register_file.adc_overrun_count_snapshot", "u_register_file.pix_hold_active_snapshot", "u_register_file.pix_last_line_number_snapshot", "u_register_file.pix_last_predicted_snapshot", "u_register_file.pix_line_active_snapshot", "u_register_file.pix_lines_out_snapshot", "u_line_handoff.entry"]
-reason = "register copies, status snapshots and descriptor entries are held stable and taken only on an enable that follows a synchronized request, return or Gray pointer"
+from = ["u_register_file.sent_hold", "u_register_file.sent_threshold", "u_register_file.sent_standard", "u_register_file.sent_mode", "u_register_file.adc_backlog_snapshot", "u_register_file.adc_blanking_drop_count_snapshot", "u_register_file.adc_burst_phase_snapshot", "u_register_file.adc_field_snapshot", "u_register_file.adc_line_length_snapshot", "u_register_file.adc_locked_snapshot", "u_register_file.adc_overrun_count_snapshot", "u_register_file.pix_hold_active_snapshot", "u_register_file.pix_last_line_number_snapshot", "u_register_file.pix_last_predicted_snapshot", "u_register_file.pix_line_active_snapshot", "u_register_file.pix_lines_out_snapshot", "u_line_handoff.entry"]
+reason = "register bundles, status snapshots and descriptor entries are held stable and taken only on an enable that follows a synchronized request, return or Gray pointer; a bundle loads only on its request toggle and has no reset"
 
 # ASYNCHRONOUS INPUTS
 [[crossing]]
