@@ -297,8 +297,9 @@ Resets
 
 ``rst_adc_n``, ``rst_pix_n`` and ``rst_cfg_n`` are active low and may be
 asserted asynchronously, at any time. Each is released through a two-stage synchronizer in
-its own domain, and it reaches the other domains only through their own
-synchronizers, as a synchronous clear. If a reset rises between edges e0 and
+its own domain, and it reaches the other domains as a synchronous clear through
+their own synchronizers. The toggles and pointers that a reset clears also cross
+as data, and no receiver acts on them (bonham-llr plan, "Resets"). If a reset rises between edges e0 and
 e1 of its clock, at least 1 ns before e1, the domain leaves reset at e2 and
 its first functional edge is e3.
 

@@ -680,8 +680,8 @@ Resets
 ``rst_adc_n``, ``rst_pix_n`` and ``rst_cfg_n`` are asserted asynchronously and
 released through a two-stage ``reset_sync`` in their domain. In ``scan_mode``
 the synchronizer is bypassed and the port drives the domain reset. A reset
-reaches any other domain only through a two-flop synchronizer, as a synchronous
-clear.
+reaches any other domain as a synchronous clear, through a two-flop synchronizer
+in that domain.
 
 - An adc or pix reset clears both sides of the line hand-off, the other side by
   its synchronized clear. The next line out is the first complete line measured
@@ -690,8 +690,22 @@ clear.
   half through a synchronizer, and the cfg reset clears the target half the same
   way. When a target leaves reset, or after a cfg reset, the cfg side sends that
   domain's registers again (the reload).
-- A cfg reset restores every register to its default. The staging and working
-  copies follow through the reload after release.
+- A cfg reset restores SCRATCH and the cfg copies to their defaults. The
+  staging and working copies follow through the reload after release.
+
+A reset also clears handshake toggles and hand-off pointers at once, and that
+change crosses to the other domain as data, up to one edge ahead of the
+synchronized clear when two first stages resolve apart. No receiver acts on it.
+
+- The return toggles pass a third flop in clk_cfg, and the request toggles a
+  third flop in their target domain, so a cleared toggle arrives with or after
+  the clear. An access completes only while its target is seen running.
+- The hand-off's pointers and release count reach the other side only through
+  registers that its clear also resets (the descriptor valid flag, the write
+  pointer and the release count). The reader takes no line and the writer
+  changes no state while its clear is active, which is one edge later at most.
+- A target samples the bundle that the cfg side loads when the request toggles.
+  The bundle has no reset, so a cfg reset never changes one in flight.
 
 Minimum length
 ~~~~~~~~~~~~~~
