@@ -64,20 +64,27 @@ module register_file
   logic video_mode;
   logic [9:0] sync_threshold;
   logic reader_hold;
+  logic sent_standard;
+  logic sent_mode;
+  logic [9:0] sent_threshold;
+  logic sent_hold;
 
   logic [1:0] domain_running;
   logic [1:0] domain_request;
   logic [1:0] domain_return;
   logic [1:0] domain_return_sync;
+  logic [1:0] domain_return_seen;
   logic [1:0] domain_busy;
   logic [1:0] domain_ready;
   logic [1:0] domain_quiet;
   logic [1:0] domain_done;
   logic [1:0] reload_start;
   logic [1:0] access_start;
+  logic [1:0] request_start;
   logic copy_write;
 
   logic adc_request_sync;
+  logic adc_request_seen;
   logic adc_return;
   logic adc_cfg_running;
   logic adc_capture;
@@ -93,6 +100,7 @@ module register_file
   logic [15:0] adc_burst_phase_snapshot;
 
   logic pix_request_sync;
+  logic pix_request_seen;
   logic pix_return;
   logic pix_cfg_running;
   logic pix_capture;
@@ -175,10 +183,21 @@ module register_file
 
   assign domain_return = {pix_return, adc_return};
 
+  // A target's reset clears its return toggle, and that edge must never complete an access. The return therefore
+  // passes one flop more than the reset, so a cleared return arrives with or after domain_running falling, even when
+  // the two first stages resolve one edge apart.
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      domain_return_seen <= 2'b00;
+    end else begin
+      domain_return_seen <= domain_return_sync;
+    end
+  end
+
   // HANDSHAKE CONTROL IN CFG
   // A reload is sent whenever a target is running but has not received the cfg copies since its own or the cfg reset.
-  assign domain_quiet = ~domain_busy & ~(domain_request ^ domain_return_sync);
-  assign domain_done = domain_busy & ~(domain_request ^ domain_return_sync);
+  assign domain_quiet = ~domain_busy & ~(domain_request ^ domain_return_seen);
+  assign domain_done = domain_running & domain_busy & ~(domain_request ^ domain_return_seen);
   assign reload_start = domain_running & domain_quiet & ~domain_ready;
 
   always_comb begin
@@ -188,7 +207,7 @@ module register_file
     end
   end
 
-  // The cfg copy moves only while no transfer is in flight and none starts on the same edge, so the bundle is stable whenever the target samples it.
+  // The cfg copy moves only while no transfer is in flight and none starts on the same edge.
   assign copy_write = (access_state == ACCESS_WAIT) & ~copy_written & domain_quiet[access_target] & ~reload_start[access_target];
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
@@ -202,7 +221,7 @@ module register_file
           domain_request[target] <= 1'b0;
           domain_busy[target] <= 1'b0;
           domain_ready[target] <= 1'b0;
-        end else if (reload_start[target] || access_start[target]) begin
+        end else if (request_start[target]) begin
           domain_request[target] <= ~domain_request[target];
           domain_busy[target] <= 1'b1;
         end else if (domain_done[target]) begin
@@ -268,6 +287,22 @@ module register_file
     end
   end
 
+  // BUNDLES SENT WITH EACH REQUEST
+  // A target samples the bundle some cycles after the request toggles. These registers load only on that toggle and
+  // have no reset, so a cfg reset never changes a bundle that a target may be sampling.
+  assign request_start = domain_running & (reload_start | access_start);
+
+  always_ff @(posedge clk_cfg) begin
+    if (request_start[ADC]) begin
+      sent_standard <= video_standard;
+      sent_mode <= video_mode;
+      sent_threshold <= sync_threshold;
+    end
+    if (request_start[PIX]) begin
+      sent_hold <= reader_hold;
+    end
+  end
+
   // CFG COPIES
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -308,7 +343,17 @@ module register_file
     .q     (adc_cfg_running)
   );
 
-  assign adc_capture = adc_cfg_running & (adc_request_sync ^ adc_return);
+  // A cfg reset clears the request toggle. The request passes one flop more than adc_cfg_running, so that edge
+  // never starts a capture.
+  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      adc_request_seen <= 1'b0;
+    end else begin
+      adc_request_seen <= adc_request_sync;
+    end
+  end
+
+  assign adc_capture = adc_cfg_running & (adc_request_seen ^ adc_return);
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
@@ -316,7 +361,7 @@ module register_file
     end else if (!adc_cfg_running) begin
       adc_return <= 1'b0;
     end else if (adc_capture) begin
-      adc_return <= adc_request_sync;
+      adc_return <= adc_request_seen;
     end
   end
 
@@ -327,9 +372,9 @@ module register_file
       adc_mode_staged <= 1'b0;
       adc_threshold_staged <= SYNC_THRESHOLD_DEFAULT;
     end else if (adc_capture) begin
-      adc_standard_staged <= video_standard;
-      adc_mode_staged <= video_mode;
-      adc_threshold_staged <= sync_threshold;
+      adc_standard_staged <= sent_standard;
+      adc_mode_staged <= sent_mode;
+      adc_threshold_staged <= sent_threshold;
     end
   end
 
@@ -373,7 +418,15 @@ module register_file
     .q     (pix_cfg_running)
   );
 
-  assign pix_capture = pix_cfg_running & (pix_request_sync ^ pix_return);
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_request_seen <= 1'b0;
+    end else begin
+      pix_request_seen <= pix_request_sync;
+    end
+  end
+
+  assign pix_capture = pix_cfg_running & (pix_request_seen ^ pix_return);
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
@@ -381,7 +434,7 @@ module register_file
     end else if (!pix_cfg_running) begin
       pix_return <= 1'b0;
     end else if (pix_capture) begin
-      pix_return <= pix_request_sync;
+      pix_return <= pix_request_seen;
     end
   end
 
@@ -390,7 +443,7 @@ module register_file
     if (!rst_pix_n) begin
       pix_hold_staged <= 1'b0;
     end else if (pix_capture) begin
-      pix_hold_staged <= reader_hold;
+      pix_hold_staged <= sent_hold;
     end
   end
 
