@@ -541,6 +541,22 @@ module bonham_llr_tb;
   logic [15:0] result_data = 16'h0000;
   int result_cycles = 0;
   bit result_completed = 0;
+  realtime result_acknowledged = 0;               // clk_cfg edge that set cfg_ack
+  realtime result_capture = 0;                    // earliest target edge that may take the request
+
+  // Rule: a target takes a request no earlier than the second rise of its clock at or after clk_cfg edge k + 2.
+  function automatic realtime earliest_capture(int domain, realtime toggle_edge);
+    realtime last_rise;
+    realtime period;
+    last_rise = domain == DOMAIN_ADC ? adc_last_rise : pix_last_rise;
+    period = domain == DOMAIN_ADC ? adc_period : pix_period;
+    if (last_rise < toggle_edge) last_rise += period;
+    return last_rise + period;
+  endfunction
+
+  function automatic bit reset_low_at(int domain, realtime moment);
+    return assert_time[domain] <= moment && (in_reset[domain] || release_time[domain] > moment);
+  endfunction
 
   // A request is held until its acknowledge, then released at the edge where a registered master sees it.
   initial begin : register_master
@@ -568,17 +584,25 @@ module bonham_llr_tb;
       end
       started = $realtime;
       acknowledged = 0;
+      result_acknowledged = 0;
+      result_capture = 1.0e12;
       while (!result_completed && !access_abort) begin
         @(posedge register_clock);
         #(DRIVE_DELAY);
         result_cycles++;
+        if (result_cycles == 2 && domain != DOMAIN_CFG) result_capture = earliest_capture(domain, $realtime - DRIVE_DELAY);
         if (access_abort) ;
         else if (cfg_ack === 1'b1) begin
           result_completed = 1;
           result_data = cfg_rdata;
           acknowledged = $realtime;
+          result_acknowledged = $realtime - DRIVE_DELAY;
           if (domain != DOMAIN_CFG && in_reset[domain] && $realtime - assert_time[domain] > RESET_REACH * cfg_period)
             error($sformatf("access to %02h acknowledged %0.0f ns into a reset of its domain", command_address, $realtime - assert_time[domain]));
+          else if (domain != DOMAIN_CFG && reset_low_at(domain, result_acknowledged) && assert_time[domain] < result_capture)
+            error($sformatf("%s %02h acknowledged %0.1f ns into a reset of its domain that fell %0.1f ns before the request could be taken",
+                            pick(command_write, "write", "read"), command_address, result_acknowledged - assert_time[domain],
+                            result_capture - assert_time[domain]));
         end
         else if (result_cycles > ACCESS_TIMEOUT)
           abort($sformatf("no cfg_ack for %s %02h after %0d cycles", pick(command_write, "write", "read"), command_address, result_cycles));
@@ -1878,7 +1902,17 @@ module bonham_llr_tb;
     return (interval_start + interval_end) / 2.0;
   endfunction
 
-  // Both parities of the toggle come from one or two writes of the same value beforehand.
+  // A reset with no access in flight, placed clear of clk_pix falling edges where the output check samples
+  task automatic reset_quietly(input int domain);
+    @(posedge clk_pix);
+    #(pix_period / 4.0);
+    assert_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    #(RESET_MINIMUM);
+    release_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+  endtask
+
+  // Both parities of the toggle come from one or two writes of the same value after a quiet reset. Without that reset
+  // the parity would depend on the step before, whose access may have taken one more handshake after its reload.
   task automatic sweep_target_reset(input int domain, input bit status_read);
     logic [7:0] address;
     logic [15:0] value;
@@ -1896,6 +1930,7 @@ module bonham_llr_tb;
       acknowledged = 0;
       for (int step = 0; !acknowledged; step++) begin
         if (step == SWEEP_LIMIT) abort($sformatf("%s sweep found no acknowledge after %0d positions", pick(domain == DOMAIN_ADC, "adc", "pix"), step));
+        reset_quietly(domain);
         for (int i = 0; i <= parity; i++) begin
           if (domain == DOMAIN_ADC) write_register(ADDR_VIDEO_CONTROL, expected_video_control);
           else write_register(ADDR_READER_CONTROL, expected_reader_control);
@@ -1928,6 +1963,15 @@ module bonham_llr_tb;
         access_now = 1;
         if (access_busy) waited++;
         wait (!access_busy);
+
+        // Swept value in the working copy
+        if (!status_read && domain == DOMAIN_ADC)
+          expect_register(ADDR_LINE_LENGTH, 16'hFFFF, 16'(nominal_length(expected_video_control)),
+                          $sformatf("standard written across an adc reset %0.1f ns in", moment - started));
+        if (!status_read && domain == DOMAIN_PIX)
+          expect_register(ADDR_PIX_STATUS, 16'h0002, {14'd0, expected_reader_control[0], 1'b0},
+                          $sformatf("hold written across a pix reset %0.1f ns in", moment - started));
+
         if (domain == DOMAIN_ADC) begin
           write_register(ADDR_VIDEO_CONTROL, expected_video_control ^ 16'h0001);
           read_register(ADDR_LINE_LENGTH, data);
