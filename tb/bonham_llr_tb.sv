@@ -461,6 +461,7 @@ module bonham_llr_tb;
   realtime assert_time [3];
   bit in_reset [3];
   int video_epoch = 0;
+  int lines_at_pix_release = 0;                   // LINES_OUT counts from the last rise of rst_pix_n
 
   // REGISTER PORT
   bit access_open = 0;
@@ -1093,6 +1094,7 @@ module bonham_llr_tb;
       rst_pix_n = 1'b1;
       in_reset[DOMAIN_PIX] = 0;
       release_time[DOMAIN_PIX] = $realtime;
+      lines_at_pix_release = lines_started;
     end
     if (adc) begin
       release_adc_reset();
@@ -2036,6 +2038,155 @@ module bonham_llr_tb;
     end
   endtask
 
+  // STATUS READS MET BY A TARGET RESET
+  // The n-th clk_cfg cycle of an access ends at edge k + n, so cycle 0 is the one in which the request is presented.
+  function automatic int cfg_cycle_of(realtime started, realtime moment);
+    realtime edge_k;
+    edge_k = edge_after(cfg_last_rise, cfg_period, started);
+    if (moment < edge_k) return 0;
+    return $rtoi($floor((moment - edge_k) / cfg_period)) + 1;
+  endfunction
+
+  // One reset per clk_cfg cycle, in the middle of one of the intervals that the target clock makes in that cycle
+  function automatic realtime cycle_position(int domain, realtime started, int cycle, int turn);
+    int first;
+    int count;
+    int current;
+    first = -1;
+    count = 0;
+    for (int step = 0; ; step++) begin
+      current = cfg_cycle_of(started, sweep_position(domain, started, step));
+      if (current > cycle) break;
+      if (current == cycle) begin
+        if (first < 0) first = step;
+        count++;
+      end
+    end
+    return sweep_position(domain, started, first + turn % count);
+  endfunction
+
+  // The output check samples at clk_pix falling edges, so a pix reset that would meet one falls 1 ns after it.
+  function automatic realtime clear_of_pix_fall(realtime moment);
+    realtime fall;
+    fall = pix_last_rise + pix_period / 2.0;
+    fall += $floor((moment - fall) / pix_period + 0.5) * pix_period;
+    if (moment > fall - 1.0 && moment < fall + 1.0) return fall + 1.0;
+    return moment;
+  endfunction
+
+  task automatic wait_lines_out(input int count);
+    while (!(lines_started - lines_at_pix_release == count && line_open && line_beats_seen >= 100)) begin
+      @(negedge clk_pix);
+      if (lines_started - lines_at_pix_release > count) abort($sformatf("line %0d since the pix reset started before a status read", count + 1));
+    end
+  endtask
+
+  // A read acknowledged before the reset fell returns the value at edge k, and one whose reset fell before the target
+  // could take it returns the reset value. Between the two, either is right.
+  task automatic swept_status_read(input int domain, input logic [7:0] address, input string field, input logic [15:0] current,
+                                   input logic [15:0] previous, input int step, input int parity, output bit acknowledged);
+    logic [15:0] data;
+    bit done;
+    realtime started;
+    realtime moment;
+    realtime fell;
+    bit current_allowed;
+    bit reset_allowed;
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    started = $realtime;
+    moment = cycle_position(domain, started, step, step + parity);
+    if (domain == DOMAIN_PIX) moment = clear_of_pix_fall(moment);
+    done = 0;
+    access_now = 1;
+    fork
+      begin
+        read_register(address, data);
+        done = 1;
+      end
+    join_none
+    #(moment - $realtime);
+    assert_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    fell = $realtime;
+    #(RESET_MINIMUM);
+    release_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    wait (done);
+    acknowledged = result_acknowledged < fell;
+
+    current_allowed = fell >= result_capture;
+    reset_allowed = !acknowledged;
+    if (!((current_allowed && data === current) || (reset_allowed && data === 16'h0000)))
+      error($sformatf("%s reads %04h after %s reset %0.1f ns into the read (clk_cfg cycle %0d), expected %s%s", field, data,
+                      pick(domain == DOMAIN_ADC, "an adc", "a pix"), fell - started, cfg_cycle_of(started, fell),
+                      current_allowed && reset_allowed ? $sformatf("%04h or 0000", current) : $sformatf("%04h", current_allowed ? current : 16'h0000),
+                      pick(data === previous, ", the snapshot before the field changed", "")));
+  endtask
+
+  // Each round ends with an adc reset that restarts the case, so its bursts and lines come at known AFE samples. The
+  // first read and the writes of each domain come before its field moves on (a new burst, a new line), and the
+  // swept read after it. The adc read follows the pix read, whose second line an adc reset would clear, so it meets
+  // the third burst.
+  task automatic status_round(input int step, input int parity, output bit adc_acknowledged, output bit pix_acknowledged);
+    int first;
+    logic [15:0] adc_before;
+    logic [15:0] pix_before;
+    first = case_line_first[stream_case];
+
+    // Snapshots ahead of the change, then one or two writes of unchanged values for the toggle's parity
+    wait_afe(line_edge_afe(first + 1) - 1500);
+    read_register(ADDR_BURST_PHASE, adc_before);
+    for (int i = 0; i <= parity; i++) write_register(ADDR_VIDEO_CONTROL, expected_video_control);
+    if (afe_captured >= line_edge_afe(first + 1)) abort("the first adc accesses of a status round reached the second sync edge");
+    if (adc_before !== line_phase(first)) error($sformatf("BURST_PHASE %04h after the burst of %s", adc_before, line_text(first)));
+    wait_lines_out(1);
+    read_register(ADDR_LINES_OUT, pix_before);
+    for (int i = 0; i <= parity; i++) write_register(ADDR_READER_CONTROL, expected_reader_control);
+    if (pix_before !== 16'd1) error($sformatf("LINES_OUT %0d during the first line after a pix reset", pix_before));
+
+    // Swept reads after the change, each followed by a quiet reset for the next round's parity
+    wait_lines_out(2);
+    swept_status_read(DOMAIN_PIX, ADDR_LINES_OUT, "LINES_OUT", 16'd2, pix_before, step, parity, pix_acknowledged);
+    reset_quietly(DOMAIN_PIX);
+    wait_afe(line_edge_afe(first + 2) + 800);
+    if (afe_captured > line_edge_afe(first + 3) - 300) abort("the swept adc read of a status round came too close to the fourth sync edge");
+    swept_status_read(DOMAIN_ADC, ADDR_BURST_PHASE, "BURST_PHASE", line_phase(first + 2), adc_before, step, parity, adc_acknowledged);
+    reset_quietly(DOMAIN_ADC);
+  endtask
+
+  task automatic sweep_status_with_video();
+    int slot;
+    int first;
+    int rounds;
+    bit adc_acknowledged;
+    bit pix_acknowledged;
+    bit adc_done;
+    bit pix_done;
+    slot = load_case(primary_case);
+    first = case_line_first[slot];
+    if (case_gaps[slot] || line_phase(first + 2) == line_phase(first) || line_phase(first + 2) == 16'h0000)
+      abort($sformatf("case %s cannot tell its first and third burst phases from each other or from the reset value", case_name[slot]));
+
+    // Case settings, and fresh handshakes on both sides
+    write_register(ADDR_VIDEO_CONTROL, {14'd0, case_mode[slot], case_standard[slot]});
+    write_register(ADDR_READER_CONTROL, 16'h0000);
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_MINIMUM);
+    start_case(slot);
+
+    rounds = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      adc_done = 0;
+      pix_done = 0;
+      for (int step = 0; !(adc_done && pix_done); step++) begin
+        if (step == HANDSHAKE_LIMIT + 4) abort($sformatf("status reads found no acknowledge before a reset in %0d rounds", step));
+        status_round(step, parity, adc_acknowledged, pix_acknowledged);
+        adc_done |= adc_acknowledged;
+        pix_done |= pix_acknowledged;
+        rounds++;
+      end
+    end
+    note($sformatf("adc and pix resets swept across status reads with video in %0d rounds", rounds));
+  endtask
+
   // REGISTER PORT WITH VIDEO
   // Unchanged values never disturb the video, and a hold written and withdrawn within one line never applies.
   task automatic test_writes_with_video();
@@ -2090,6 +2241,7 @@ module bonham_llr_tb;
     sweep_cfg_reset(DOMAIN_ADC);
     sweep_cfg_reset(DOMAIN_PIX);
     check_idle_registers("after the handshake sweeps");
+    sweep_status_with_video();
     test_writes_with_video();
   endtask
 
