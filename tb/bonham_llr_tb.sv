@@ -519,10 +519,12 @@ module bonham_llr_tb;
       return;
     end
     reference = release_time[domain] > release_time[DOMAIN_CFG] ? release_time[domain] : release_time[DOMAIN_CFG];
+    // The k + 10 bound goes by count. The generated clk_cfg period is 37.038 ns, so an acknowledge at k + 10 lies a few
+    // ps past the same bound in time.
     if (started < reference + RELOAD_LIMIT * cfg_period) begin
       limit = reference + (RELOAD_LIMIT + 1) * cfg_period;
-      if (limit < started + (HANDSHAKE_LIMIT + 1) * cfg_period) limit = started + (HANDSHAKE_LIMIT + 1) * cfg_period;
-      if (acknowledged > limit) error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, acknowledged - reference));
+      if (acknowledged > limit && cycles > HANDSHAKE_LIMIT)
+        error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, acknowledged - reference));
     end
     else if (cycles > HANDSHAKE_LIMIT) error($sformatf("%s acknowledged after %0d cycles, limit %0d", text, cycles, HANDSHAKE_LIMIT));
   endfunction
