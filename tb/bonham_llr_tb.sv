@@ -461,6 +461,7 @@ module bonham_llr_tb;
   realtime assert_time [3];
   bit in_reset [3];
   int video_epoch = 0;
+  int lines_at_pix_release = 0;                   // LINES_OUT counts from the last rise of rst_pix_n
 
   // REGISTER PORT
   bit access_open = 0;
@@ -518,10 +519,12 @@ module bonham_llr_tb;
       return;
     end
     reference = release_time[domain] > release_time[DOMAIN_CFG] ? release_time[domain] : release_time[DOMAIN_CFG];
+    // The k + 10 bound goes by count. The generated clk_cfg period is 37.038 ns, so an acknowledge at k + 10 lies a few
+    // ps past the same bound in time.
     if (started < reference + RELOAD_LIMIT * cfg_period) begin
       limit = reference + (RELOAD_LIMIT + 1) * cfg_period;
-      if (limit < started + (HANDSHAKE_LIMIT + 1) * cfg_period) limit = started + (HANDSHAKE_LIMIT + 1) * cfg_period;
-      if (acknowledged > limit) error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, acknowledged - reference));
+      if (acknowledged > limit && cycles > HANDSHAKE_LIMIT)
+        error($sformatf("%s acknowledged %0.1f ns after a reset ended", text, acknowledged - reference));
     end
     else if (cycles > HANDSHAKE_LIMIT) error($sformatf("%s acknowledged after %0d cycles, limit %0d", text, cycles, HANDSHAKE_LIMIT));
   endfunction
@@ -541,6 +544,22 @@ module bonham_llr_tb;
   logic [15:0] result_data = 16'h0000;
   int result_cycles = 0;
   bit result_completed = 0;
+  realtime result_acknowledged = 0;               // clk_cfg edge that set cfg_ack
+  realtime result_capture = 0;                    // earliest target edge that may take the request
+
+  // Rule: a target takes a request no earlier than the second rise of its clock at or after clk_cfg edge k + 2.
+  function automatic realtime earliest_capture(int domain, realtime toggle_edge);
+    realtime last_rise;
+    realtime period;
+    last_rise = domain == DOMAIN_ADC ? adc_last_rise : pix_last_rise;
+    period = domain == DOMAIN_ADC ? adc_period : pix_period;
+    if (last_rise < toggle_edge) last_rise += period;
+    return last_rise + period;
+  endfunction
+
+  function automatic bit reset_low_at(int domain, realtime moment);
+    return assert_time[domain] <= moment && (in_reset[domain] || release_time[domain] > moment);
+  endfunction
 
   // A request is held until its acknowledge, then released at the edge where a registered master sees it.
   initial begin : register_master
@@ -568,17 +587,25 @@ module bonham_llr_tb;
       end
       started = $realtime;
       acknowledged = 0;
+      result_acknowledged = 0;
+      result_capture = 1.0e12;
       while (!result_completed && !access_abort) begin
         @(posedge register_clock);
         #(DRIVE_DELAY);
         result_cycles++;
+        if (result_cycles == 2 && domain != DOMAIN_CFG) result_capture = earliest_capture(domain, $realtime - DRIVE_DELAY);
         if (access_abort) ;
         else if (cfg_ack === 1'b1) begin
           result_completed = 1;
           result_data = cfg_rdata;
           acknowledged = $realtime;
+          result_acknowledged = $realtime - DRIVE_DELAY;
           if (domain != DOMAIN_CFG && in_reset[domain] && $realtime - assert_time[domain] > RESET_REACH * cfg_period)
             error($sformatf("access to %02h acknowledged %0.0f ns into a reset of its domain", command_address, $realtime - assert_time[domain]));
+          else if (domain != DOMAIN_CFG && reset_low_at(domain, result_acknowledged) && assert_time[domain] < result_capture)
+            error($sformatf("%s %02h acknowledged %0.1f ns into a reset of its domain that fell %0.1f ns before the request could be taken",
+                            pick(command_write, "write", "read"), command_address, result_acknowledged - assert_time[domain],
+                            result_capture - assert_time[domain]));
         end
         else if (result_cycles > ACCESS_TIMEOUT)
           abort($sformatf("no cfg_ack for %s %02h after %0d cycles", pick(command_write, "write", "read"), command_address, result_cycles));
@@ -1069,6 +1096,7 @@ module bonham_llr_tb;
       rst_pix_n = 1'b1;
       in_reset[DOMAIN_PIX] = 0;
       release_time[DOMAIN_PIX] = $realtime;
+      lines_at_pix_release = lines_started;
     end
     if (adc) begin
       release_adc_reset();
@@ -1878,7 +1906,17 @@ module bonham_llr_tb;
     return (interval_start + interval_end) / 2.0;
   endfunction
 
-  // Both parities of the toggle come from one or two writes of the same value beforehand.
+  // A reset with no access in flight, placed clear of clk_pix falling edges where the output check samples
+  task automatic reset_quietly(input int domain);
+    @(posedge clk_pix);
+    #(pix_period / 4.0);
+    assert_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    #(RESET_MINIMUM);
+    release_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+  endtask
+
+  // Both parities of the toggle come from one or two writes of the same value after a quiet reset. Without that reset
+  // the parity would depend on the step before, whose access may have taken one more handshake after its reload.
   task automatic sweep_target_reset(input int domain, input bit status_read);
     logic [7:0] address;
     logic [15:0] value;
@@ -1896,6 +1934,7 @@ module bonham_llr_tb;
       acknowledged = 0;
       for (int step = 0; !acknowledged; step++) begin
         if (step == SWEEP_LIMIT) abort($sformatf("%s sweep found no acknowledge after %0d positions", pick(domain == DOMAIN_ADC, "adc", "pix"), step));
+        reset_quietly(domain);
         for (int i = 0; i <= parity; i++) begin
           if (domain == DOMAIN_ADC) write_register(ADDR_VIDEO_CONTROL, expected_video_control);
           else write_register(ADDR_READER_CONTROL, expected_reader_control);
@@ -1928,6 +1967,15 @@ module bonham_llr_tb;
         access_now = 1;
         if (access_busy) waited++;
         wait (!access_busy);
+
+        // Swept value in the working copy
+        if (!status_read && domain == DOMAIN_ADC)
+          expect_register(ADDR_LINE_LENGTH, 16'hFFFF, 16'(nominal_length(expected_video_control)),
+                          $sformatf("standard written across an adc reset %0.1f ns in", moment - started));
+        if (!status_read && domain == DOMAIN_PIX)
+          expect_register(ADDR_PIX_STATUS, 16'h0002, {14'd0, expected_reader_control[0], 1'b0},
+                          $sformatf("hold written across a pix reset %0.1f ns in", moment - started));
+
         if (domain == DOMAIN_ADC) begin
           write_register(ADDR_VIDEO_CONTROL, expected_video_control ^ 16'h0001);
           read_register(ADDR_LINE_LENGTH, data);
@@ -1992,6 +2040,155 @@ module bonham_llr_tb;
     end
   endtask
 
+  // STATUS READS MET BY A TARGET RESET
+  // The n-th clk_cfg cycle of an access ends at edge k + n, so cycle 0 is the one in which the request is presented.
+  function automatic int cfg_cycle_of(realtime started, realtime moment);
+    realtime edge_k;
+    edge_k = edge_after(cfg_last_rise, cfg_period, started);
+    if (moment < edge_k) return 0;
+    return $rtoi($floor((moment - edge_k) / cfg_period)) + 1;
+  endfunction
+
+  // One reset per clk_cfg cycle, in the middle of one of the intervals that the target clock makes in that cycle
+  function automatic realtime cycle_position(int domain, realtime started, int cycle, int turn);
+    int first;
+    int count;
+    int current;
+    first = -1;
+    count = 0;
+    for (int step = 0; ; step++) begin
+      current = cfg_cycle_of(started, sweep_position(domain, started, step));
+      if (current > cycle) break;
+      if (current == cycle) begin
+        if (first < 0) first = step;
+        count++;
+      end
+    end
+    return sweep_position(domain, started, first + turn % count);
+  endfunction
+
+  // The output check samples at clk_pix falling edges, so a pix reset that would meet one falls 1 ns after it.
+  function automatic realtime clear_of_pix_fall(realtime moment);
+    realtime fall;
+    fall = pix_last_rise + pix_period / 2.0;
+    fall += $floor((moment - fall) / pix_period + 0.5) * pix_period;
+    if (moment > fall - 1.0 && moment < fall + 1.0) return fall + 1.0;
+    return moment;
+  endfunction
+
+  task automatic wait_lines_out(input int count);
+    while (!(lines_started - lines_at_pix_release == count && line_open && line_beats_seen >= 100)) begin
+      @(negedge clk_pix);
+      if (lines_started - lines_at_pix_release > count) abort($sformatf("line %0d since the pix reset started before a status read", count + 1));
+    end
+  endtask
+
+  // A read acknowledged before the reset fell returns the value at edge k, and one whose reset fell before the target
+  // could take it returns the reset value. Between the two, either is right.
+  task automatic swept_status_read(input int domain, input logic [7:0] address, input string field, input logic [15:0] current,
+                                   input logic [15:0] previous, input int step, input int parity, output bit acknowledged);
+    logic [15:0] data;
+    bit done;
+    realtime started;
+    realtime moment;
+    realtime fell;
+    bit current_allowed;
+    bit reset_allowed;
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    started = $realtime;
+    moment = cycle_position(domain, started, step, step + parity);
+    if (domain == DOMAIN_PIX) moment = clear_of_pix_fall(moment);
+    done = 0;
+    access_now = 1;
+    fork
+      begin
+        read_register(address, data);
+        done = 1;
+      end
+    join_none
+    #(moment - $realtime);
+    assert_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    fell = $realtime;
+    #(RESET_MINIMUM);
+    release_resets(domain == DOMAIN_ADC, domain == DOMAIN_PIX, 1'b0);
+    wait (done);
+    acknowledged = result_acknowledged < fell;
+
+    current_allowed = fell >= result_capture;
+    reset_allowed = !acknowledged;
+    if (!((current_allowed && data === current) || (reset_allowed && data === 16'h0000)))
+      error($sformatf("%s reads %04h after %s reset %0.1f ns into the read (clk_cfg cycle %0d), expected %s%s", field, data,
+                      pick(domain == DOMAIN_ADC, "an adc", "a pix"), fell - started, cfg_cycle_of(started, fell),
+                      current_allowed && reset_allowed ? $sformatf("%04h or 0000", current) : $sformatf("%04h", current_allowed ? current : 16'h0000),
+                      pick(data === previous, ", the snapshot before the field changed", "")));
+  endtask
+
+  // Each round ends with an adc reset that restarts the case, so its bursts and lines come at known AFE samples. The
+  // first read and the writes of each domain come before its field moves on (a new burst, a new line), and the
+  // swept read after it. The adc read follows the pix read, whose second line an adc reset would clear, so it meets
+  // the third burst.
+  task automatic status_round(input int step, input int parity, output bit adc_acknowledged, output bit pix_acknowledged);
+    int first;
+    logic [15:0] adc_before;
+    logic [15:0] pix_before;
+    first = case_line_first[stream_case];
+
+    // Snapshots ahead of the change, then one or two writes of unchanged values for the toggle's parity
+    wait_afe(line_edge_afe(first + 1) - 1500);
+    read_register(ADDR_BURST_PHASE, adc_before);
+    for (int i = 0; i <= parity; i++) write_register(ADDR_VIDEO_CONTROL, expected_video_control);
+    if (afe_captured >= line_edge_afe(first + 1)) abort("the first adc accesses of a status round reached the second sync edge");
+    if (adc_before !== line_phase(first)) error($sformatf("BURST_PHASE %04h after the burst of %s", adc_before, line_text(first)));
+    wait_lines_out(1);
+    read_register(ADDR_LINES_OUT, pix_before);
+    for (int i = 0; i <= parity; i++) write_register(ADDR_READER_CONTROL, expected_reader_control);
+    if (pix_before !== 16'd1) error($sformatf("LINES_OUT %0d during the first line after a pix reset", pix_before));
+
+    // Swept reads after the change, each followed by a quiet reset for the next round's parity
+    wait_lines_out(2);
+    swept_status_read(DOMAIN_PIX, ADDR_LINES_OUT, "LINES_OUT", 16'd2, pix_before, step, parity, pix_acknowledged);
+    reset_quietly(DOMAIN_PIX);
+    wait_afe(line_edge_afe(first + 2) + 800);
+    if (afe_captured > line_edge_afe(first + 3) - 300) abort("the swept adc read of a status round came too close to the fourth sync edge");
+    swept_status_read(DOMAIN_ADC, ADDR_BURST_PHASE, "BURST_PHASE", line_phase(first + 2), adc_before, step, parity, adc_acknowledged);
+    reset_quietly(DOMAIN_ADC);
+  endtask
+
+  task automatic sweep_status_with_video();
+    int slot;
+    int first;
+    int rounds;
+    bit adc_acknowledged;
+    bit pix_acknowledged;
+    bit adc_done;
+    bit pix_done;
+    slot = load_case(primary_case);
+    first = case_line_first[slot];
+    if (case_gaps[slot] || line_phase(first + 2) == line_phase(first) || line_phase(first + 2) == 16'h0000)
+      abort($sformatf("case %s cannot tell its first and third burst phases from each other or from the reset value", case_name[slot]));
+
+    // Case settings, and fresh handshakes on both sides
+    write_register(ADDR_VIDEO_CONTROL, {14'd0, case_mode[slot], case_standard[slot]});
+    write_register(ADDR_READER_CONTROL, 16'h0000);
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_MINIMUM);
+    start_case(slot);
+
+    rounds = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      adc_done = 0;
+      pix_done = 0;
+      for (int step = 0; !(adc_done && pix_done); step++) begin
+        if (step == HANDSHAKE_LIMIT + 4) abort($sformatf("status reads found no acknowledge before a reset in %0d rounds", step));
+        status_round(step, parity, adc_acknowledged, pix_acknowledged);
+        adc_done |= adc_acknowledged;
+        pix_done |= pix_acknowledged;
+        rounds++;
+      end
+    end
+    note($sformatf("adc and pix resets swept across status reads with video in %0d rounds", rounds));
+  endtask
+
   // REGISTER PORT WITH VIDEO
   // Unchanged values never disturb the video, and a hold written and withdrawn within one line never applies.
   task automatic test_writes_with_video();
@@ -2046,6 +2243,7 @@ module bonham_llr_tb;
     sweep_cfg_reset(DOMAIN_ADC);
     sweep_cfg_reset(DOMAIN_PIX);
     check_idle_registers("after the handshake sweeps");
+    sweep_status_with_video();
     test_writes_with_video();
   endtask
 
