@@ -312,7 +312,8 @@ are ignored and acknowledged.
      - PIX_STATUS
      - RO
      - pix
-     - [0] line active. [1] hold active (working hold bit is 1). [2] predicted flag
+     - [0] line active. [1] hold active (working hold bit is 1 and no line is
+       active). [2] predicted flag
        of the last line started
      - 0x0000
      -
@@ -382,7 +383,8 @@ beat follows the last beat by two cycles, so a run of lines leaves with
 no gap. The interval between the first beats of two such lines is therefore
 exactly 3,456 clk_pix cycles for PAL and 3,432 for NTSC, and these are the
 limits on the workload figures. Otherwise ``vid_valid`` stays low until the next
-line is ready. While the hold bit is 1, no new line starts, and a line in
+line is ready. An idle reader puts out a line's first beat within 20 clk_pix
+cycles after the line's descriptor is pushed. While the hold bit is 1, no new line starts, and a line in
 progress completes. There is no ready input, and lines that the block cannot
 store are dropped and counted in OVERRUN_COUNT or BLANKING_DROP_COUNT.
 
@@ -417,11 +419,15 @@ clk_cfg.
        hand-off is cleared, so the lines being written are lost, while the PLL
        keeps its lock. Accesses to pix registers wait.
      - As for ``rst_adc_n``, the next line out is the first complete line
-       whose leading edge is accepted after both domains have left reset.
+       whose leading edge is accepted after both domains have left reset. The
+       pix status registers restart from their reset values, and
+       PIX_STATUS[1] follows the hold bit that the reload delivers.
    * - ``rst_cfg_n``
      - ``cfg_ack`` is low and requests are ignored. Video continues with the
        working copies.
-     - Every register is back at its reset value. The reload then carries the
+     - SCRATCH and the cfg copies of VIDEO_CONTROL, SYNC_THRESHOLD and
+       READER_CONTROL are back at their reset values. The status registers keep
+       showing their domains' state. The reload then carries the
        defaults to staging, and the working copies take them at their next line
        boundary or at once when idle. Accesses to adc and pix registers wait for
        the reload.
@@ -476,10 +482,13 @@ Where requests meet
    * - Hold set while line L is output
      - Line L completes. If the next line is queued before line L ends, it
        still starts and the line after it waits. Otherwise the hold loads when
-       line L ends, and the next line waits.
+       line L ends, and the next line waits. A hold acknowledged less than 10
+       clk_pix cycles before a line's first beat may count as set while that
+       line is output.
    * - Hold set while the reader is idle and a line is ready
      - The order is free. That line either starts, and the hold applies to the
-       next one, or it waits.
+       next one, or it waits. A hold acknowledged less than 10 clk_pix cycles
+       before a line's first beat may count as set while that line is output.
    * - Hold cleared
      - The working copy loads at once if no line is active, otherwise when the
        current line ends. The next queued line then starts.

@@ -212,9 +212,10 @@ The angle comes from a 16-step CORDIC in vectoring mode on ``x = I >>> 6`` and
 modulo 65,536. The RTL and the reference model agree bit for bit.
 
 A new edge event before the window completes abandons the measurement, and that
-line carries the last valid phase. The result for edge ``e`` is ready a few
-samples after its window ends at ``e + 325``, long before the line's descriptor
-is pushed.
+line carries the last valid phase. The CORDIC shifts its operands one place a
+cycle, 136 cycles in all, so the result for edge ``e`` is ready 141 clk_adc
+cycles (about 71 samples) after the tracker takes sample ``e + 325``, long
+before the line's descriptor is pushed.
 
 Line writer and line buffer
 ---------------------------
@@ -472,7 +473,10 @@ the 35,000 placed cells planned. Eight taps come nearest, and the guard samples
 and latency hold for every value from 8 to 12. They are a Kaiser-windowed sinc (beta 6) with
 its cutoff at 0.30 of 43.2 MS/s (12.96 MHz), tap ``t`` at
 ``(t - TAPS/2 + 1) - p/64`` samples from the output position, and every phase
-sums to exactly 2,048. ``model/coefficients.py`` generates the table and
+sums to exactly 2,048. The window is taken at the same offset, with a half
+width of ``TAPS/2``. Each phase is scaled to sum 2,048 and every tap rounded
+down. The taps with the largest remainders then get one more each until the sum
+is 2,048, the lower tap first on a tie. ``model/coefficients.py`` generates the table and
 ``rtl/coefficient_rom.sv``. Each output sample is::
 
     out = clamp((sum over t of coef[phase][t] * s[t] + 1024) >>> 11, 0, 1023)
