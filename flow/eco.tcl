@@ -85,8 +85,14 @@ global_route -start_incremental
 # leaves a short wire into the macro. In run E3 the buffers cleared all four
 # nets, but the rerouted nets kept 25 shorts with their neighbours in the
 # bottom channels, so the step runs only when ECO_ANTENNA_BUFFERS is 1.
+#
+# A cell input that the route stage left over the rule takes a buf_8 beside
+# it in every run. In run R23 a flop's D pin (0.159 um2 of gate) ended a
+# 193 um met1 run at a side-area ratio of 828 against 400, and the five
+# rounds of diodes went where that met1 piece did not reach. The buf_8 input
+# has 0.7425 um2 of gate, which brings the same run to 177.
 set antenna_buffers 0
-if {$antenna_nets > 0 && [info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS) eq "1"} {
+if {$antenna_nets > 0} {
   set antenna_report $::env(REPORTS_DIR)/eco_${mode}_${corner}_antennas.rpt
   check_antennas -report_file $antenna_report
   set handle [open $antenna_report]
@@ -94,15 +100,39 @@ if {$antenna_nets > 0 && [info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_
   close $handle
   set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
   set offset [expr {4 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  # The report lists every gate of a net that breaks the rule, and marks
+  # the pins that break it.
+  set violated {}
+  unset -nocomplain pin
   foreach line $lines {
-    if {![regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master_name]} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[string match *VIOLATED* $line] && [info exists pin] && $pin ni $violated} {
+      lappend violated $pin
+    }
+  }
+  foreach pin $violated {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
       continue
     }
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $pin_name]
+    if {![[$inst getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+        -buffer_name eco_${mode}_${corner}_antenna_buffer_$antenna_buffers -net_name eco_${mode}_${corner}_antenna_net_$antenna_buffers
+      incr antenna_buffers
       continue
     }
-    set iterm [$inst findITerm [string map {\\ ""} $pin_name]]
+    if {![info exists ::env(ECO_ANTENNA_BUFFERS)] || $::env(ECO_ANTENNA_BUFFERS) ne "1"} {
+      continue
+    }
     set pin_box [$iterm getBBox]
     set macro_box [$inst getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -115,10 +145,10 @@ if {$antenna_nets > 0 && [info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+      -buffer_name eco_${mode}_${corner}_antenna_buffer_$antenna_buffers -net_name eco_${mode}_${corner}_antenna_net_$antenna_buffers
     incr antenna_buffers
   }
-  puts "ECO $mode: $antenna_buffers antenna buffers beside SRAM pins"
+  puts "ECO $mode: $antenna_buffers antenna buffers beside pins over the rule"
 }
 
 # SLOW CORNER
@@ -405,8 +435,10 @@ puts "ECO $mode: $antenna_count antenna nets after $rounds rounds, $antenna_nets
 # The router can keep a short between a rerouted net and a wire it did not
 # touch through every iteration (25 shorts in run R12's ECO). Every net that
 # a violation names loses its wire, and the route is run again, at most
-# twice.
-proc report_violations {drc_report} {
+# twice. So do the nets of every cell under the marker: in run R23 a short
+# on a clock buffer's input pin came back twice until the buffer's own nets
+# were routed again too.
+proc report_violations {block drc_report} {
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
@@ -418,9 +450,25 @@ proc report_violations {drc_report} {
       }
     }
   }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {line x0 y0 x1 y1} [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < round($x0 * $dbu) || [$box xMin] > round($x1 * $dbu)
+          || [$box yMax] < round($y0 * $dbu) || [$box yMin] > round($y1 * $dbu)} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
   return [list [regexp -all -line {^violation type:} $text] $names]
 }
-lassign [report_violations $drc_report] violations names
+lassign [report_violations $block $drc_report] violations names
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   set cleared 0
   foreach name $names {
@@ -435,7 +483,7 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   }
   puts "ECO $mode: $violations violations, wires of $cleared nets removed"
   route_with_access_retries $block $route_args
-  lassign [report_violations $drc_report] violations names
+  lassign [report_violations $block $drc_report] violations names
 }
 
 # RESULT
