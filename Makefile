@@ -317,6 +317,14 @@ BENCH_SEEDS ?= 5
 bench-seeds:
 	SEEDS=$(BENCH_SEEDS) JOBS=$(NUM_CORES) tests/bench_seeds/run
 
+# SYNCHRONIZER SKEW
+# The register_port, reset_sweep and resets runs with a synchronizer model
+# whose first stage may resolve one edge late. It stays out of make ci and
+# make signoff while its resets run fails (signoff/pending).
+.PHONY: sync-skew
+sync-skew:
+	JOBS=$(NUM_CORES) tests/sync_skew/run
+
 # ECO
 # A change on a routed database (ECO_ODB): slew and capacitance on signal
 # nets, and hold, repaired on extracted parasitics and routed again
@@ -324,6 +332,8 @@ bench-seeds:
 # that breaks an antenna rule (run E3 left shorts after it). Each step names a mode and a corner and has an openroad
 # session of its own, as sign-off times one corner at a time. A corner's
 # parasitics are extracted again only after a step that changed the design.
+# A step whose routing keeps a violation is routed again from its saved
+# database in a session of its own (flow/eco_reroute.tcl).
 # The last database becomes the variant's 6_1_fill.odb, from which the flow's
 # own final report and GDS steps run. The netlist and SDC are copied from
 # beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
@@ -339,7 +349,7 @@ ECO_ODB ?= $(ROUTED_ODB)
 # with no overflow, its changed nets routed to 0 violations.
 ECO_STEPS ?= balance:slow func:slow shift:fast capture:fast func:fast
 export ECO_SLEW_REPAIR ?= 1
-ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
+ECO_INPUTS := flow/eco.tcl flow/eco_routing.tcl flow/eco_reroute.tcl flow/clock_balance.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
 $(FLOW_BUILD)/eco.hash: INPUTS = $(ECO_INPUTS)
 
 # make signoff takes the ECO stage's result, rebuilt when the routed
@@ -369,7 +379,11 @@ eco: $(SRAM_VIEWS)
 	  fi; \
 	  output=$(abspath $(ECO_RESULTS))/eco_$${mode}_$$corner.odb; \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$${mode}_$$corner \
-	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$$spef || exit 1; \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$$spef \
+	  || { test -f $${output%.odb}-failed.odb && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl \
+	      RUN_LOG_NAME_STEM=eco_$${mode}_$${corner}_reroute ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_INPUT=$${output%.odb}-failed.odb ECO_OUTPUT=$$output; } || exit 1; \
 	  if [ -f $$output ]; then input=$$output; fi; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb

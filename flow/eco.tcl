@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/eco_routing.tcl
 
 # INPUTS
 foreach name {ECO_INPUT ECO_OUTPUT ECO_MODE ECO_CORNER ECO_SPEF} {
@@ -332,18 +333,8 @@ global_connect
 global_route -end_incremental
 
 # DETAILED ROUTE
-# The arguments are those of the flow's route stage.
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_${mode}_${corner}_drc.rpt
-set route_args [concat -output_drc $drc_report $route_args -verbose 1]
+set route_args [eco_route_args $drc_report]
 
 # The flow routes globally with congestion allowed (flow/global_route.tcl),
 # and the router's violation count judges the result. The global reroute
@@ -366,46 +357,6 @@ proc unmark_congested_guides {block} {
   return [llength $congested]
 }
 
-# On a reloaded database the router can stop on a pin of an untouched net
-# that has no access point (DRT-1231, run R12). That net loses its wire too,
-# and the route is run again. The pin is named only in the log.
-proc route_with_access_retries {block route_args} {
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set cleared {}
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return [llength $cleared]
-    }
-    if {![string match *DRT-1231* $message] || ![file readable $log]} {
-      error $message
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set found 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {$pin in $cleared} {
-        continue
-      }
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO: wire of [$net getName] removed for $pin"
-      lappend cleared $pin
-      incr found
-    }
-    if {$found == 0} {
-      error "ECO: DRT-1231 with no new pin in $log"
-    }
-  }
-  error "ECO: DRT-1231 after $attempt attempts"
-}
 
 puts "ECO $mode: [unmark_congested_guides $block] congested guides unmarked"
 puts "ECO $mode: [route_with_access_retries $block $route_args] nets without pin access routed again"
@@ -434,61 +385,19 @@ puts "ECO $mode: $antenna_count antenna nets after $rounds rounds, $antenna_nets
 # LEFTOVER VIOLATIONS
 # The router can keep a short between a rerouted net and a wire it did not
 # touch through every iteration (25 shorts in run R12's ECO). Every net that
-# a violation names loses its wire, and the route is run again, at most
-# twice. So do the nets of every cell under the marker: in run R23 a short
-# on a clock buffer's input pin came back twice until the buffer's own nets
-# were routed again too.
-proc report_violations {block drc_report} {
-  set handle [open $drc_report]
-  set text [read $handle]
-  close $handle
-  set names {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  foreach {line x0 y0 x1 y1} [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMax] < round($x0 * $dbu) || [$box xMin] > round($x1 * $dbu)
-          || [$box yMax] < round($y0 * $dbu) || [$box yMin] > round($y1 * $dbu)} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
-          lappend names [$net getName]
-        }
-      }
-    }
-  }
-  return [list [regexp -all -line {^violation type:} $text] $names]
-}
+# a violation names loses its wire, and so do the nets of every cell under
+# its marker, and the route is run again, at most twice. What is left then
+# goes to flow/eco_reroute.tcl in a session of its own.
 lassign [report_violations $block $drc_report] violations names
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
-  set cleared 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "ECO $mode: $violations violations, wires of $cleared nets removed"
+  puts "ECO $mode: $violations violations, wires of [remove_wires $block $names] nets removed"
   route_with_access_retries $block $route_args
   lassign [report_violations $block $drc_report] violations names
 }
 
 # RESULT
 # A routing violation or an unrouted net fails the session, and the database
-# is then kept under another name for inspection.
+# is kept under another name for flow/eco_reroute.tcl.
 set routed [design_is_routed]
 filler_placement $::env(FILL_CELLS)
 check_placement
