@@ -1022,8 +1022,8 @@ wire length inside timing-driven placement, which the flow keeps. Run R10 droppe
 the tree, but that run also moved registers and did not route, so the
 saving is not measured on a routed layout. The outline was frozen from
 run P3's placed cell area (435,350 um2) and holds R12's 512,151 um2 at 46%.
-Release 1.1 (run R22) places 51,652 cells with 520,134 um2 of cell area,
-within the planned 52,000. Its classes were not counted again.
+Run R23 places 52,044 cells with 523,747 um2 of cell area, 44 cells over
+the planned 52,000. Its classes were not counted again.
 
 Clock distribution
 ------------------

@@ -301,6 +301,16 @@ out. Area is the standard-cell area without macros.
      - 0 router, 0 DRC markers, 0 antenna nets
      - 51,652 placed
      - 520,134
+   * - R23
+     - 82d823d to routing, 15f8a7e for the ECO stage and sign-off, in a clone
+     - synthesis to GDS, ECO (third attempt), full sign-off
+     - +0.930 (setup, ss, func and capture)
+     - 0
+     - meets in every mode (+0.078 at ff)
+     - none
+     - 0 router, 0 DRC markers, 0 antenna nets; 4 slew pins on scan_clk at ss
+     - 52,044 placed
+     - 523,747
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -316,11 +326,14 @@ recorded in ``r16_signoff.rst``, and R19, which rebuilt R18 from a clean
 checkout, in ``r18_signoff.rst``. Trials T15 to T19 (``t15_clock_trials.rst``)
 compared shorter clock paths at the tree stage on R15's placement, and runs
 R20 and R21 and trial P4 (``r21_route.rst``) built the NAND controller on the
-branch ``insertion-attempt-4``. R22 (``r22_signoff.rst``) is release 1.1.
+branch ``insertion-attempt-4``. R22 (``r22_signoff.rst``) is release 1.1. R23
+(``r23_signoff.rst``) builds the register port of this tree on a new layout
+and is not signed off: sign-off's ``electrical`` check fails on the scan_clk
+tree at ss.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
 ``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
 ``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``, ``r18_signoff.rst``,
-``r21_route.rst``, ``r22_signoff.rst``, ``t1_clock_trials.rst``, ``t15_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.
+``r21_route.rst``, ``r22_signoff.rst``, ``r23_signoff.rst``, ``t1_clock_trials.rst``, ``t15_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.

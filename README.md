@@ -2,55 +2,55 @@
 
 bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
 
-![Routed layout, run R18, which release 1.1 (run R22) rebuilds byte for byte](runs/r18_routed.png)
+![Routed layout, run R23](runs/r23_routed.png)
 
 ## Targets and results
 
-Figures are those of release 1.1, run R22: `make signoff` from a clean checkout at commit b9819e9, whose tree equals fa895f9 (`runs/r22_signoff.rst`), unless a row names another run. R22 rebuilds R18's layout byte for byte (placement at commit 6f31ef8, tree stage and routing at 1ff1e23, ECO stage at c6190b2), with scan_en now timed in shift.
+Figures are those of run R23: `make signoff` in a clone, synthesis to routing at commit 82d823d and the ECO stage, hand-off views, own checks and sign-off at 15f8a7e, whose flow inputs up to routing are the same (`runs/r23_signoff.rst`), unless a row names another run. R23 has the register port of this tree and a new layout. It is not signed off: sign-off's `electrical` check fails on four pins of the scan_clk tree at ss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R22 |
-| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R22 |
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R23 |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R23 |
 | read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, every run |
-| line and branch coverage | 90% each | 99.2% / 98.5% | sign-off `coverage`, run R22 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | sign-off `mutants`, patience 16, run R22 |
-| setup slack, func and capture, ss / tt / ff | no negative slack | +0.138 / +5.19 / +5.31 ns | sign-off `slack`, run R22 |
-| hold slack, every mode, ss / tt / ff | no negative slack | +0.372 / +0.160 / +0.068 ns | sign-off `slack`, run R22 |
-| setup slack, shift, ss / tt / ff | no negative slack | +1.104 / +7.95 / +9.25 ns (scan_en at ss; R18 +4.80 at ss before scan_en was timed) | sign-off `slack`, run R22 |
-| scan_en to its 5,764 pins, shift | test-program window of 1 ns after scan_clk falls | setup +1.107 ns at ss, hold +19.966 ns at ff | `make scan-enable-report`, run R22 |
+| line and branch coverage | 90% each | 99.2% / 98.6% | sign-off `coverage`, run R23 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants`, patience 16, run R23 |
+| setup slack, func and capture, ss / tt / ff | no negative slack | +0.930 / +5.21 / +5.31 ns | sign-off `slack`, run R23 |
+| hold slack, every mode, ss / tt / ff | no negative slack | +0.371 / +0.171 / +0.078 ns | sign-off `slack`, run R23 |
+| setup slack, shift, ss / tt / ff | no negative slack | +1.135 / +8.31 / +9.42 ns (scan_en at ss) | sign-off `slack`, run R23 |
+| scan_en to its 5,781 pins, shift | test-program window of 1 ns after scan_clk falls | setup +1.137 ns at ss, hold +20.036 ns at ff | `make scan-enable-report`, run R23 |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,172.62 x 1,982.88 um (frozen) | run P3, d200853 |
-| placed instances | about 35,000 | 51,652 (open) | sign-off `placement`, run R22 |
-| scan chains | 8, within 10% | 8, 719 to 720 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R22 |
-| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.63 / 5.00 ns (open); R21 before its ECO stage 3.28 / 3.36 ns, not signed off | `make clock-report`, runs R22 and R21 |
-| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.487 / 0.479 / 0.016 ns | `make clock-report`, run R22 |
-| clock insertion and skew at ff | as above | 1.74 / 1.88 ns, skew 0.18 / 0.20 ns | `make clock-report`, run R22 |
-| slew, capacitance, fanout | Liberty and SDC limits | none at any corner | sign-off `electrical`, run R22 |
-| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R22 |
-| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R22 |
-| detailed router violations | none | 0 | sign-off `routing`, run R22 |
-| global route overflow | none | none | run R19's routing, which R22 rebuilds |
-| antennas | clean | 0 nets | sign-off `antenna`, run R22 |
-| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R22 |
+| placed instances | about 35,000 | 52,044 (open) | sign-off `placement`, run R23 |
+| scan chains | 8, within 10% | 8, 721 to 722 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R23 |
+| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.68 / 5.19 ns (open); R21 before its ECO stage 3.28 / 3.36 ns, not signed off | `make clock-report`, runs R23 and R21 |
+| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.520 / 0.473 / 0.020 ns | `make clock-report`, run R23 |
+| clock insertion and skew at ff | as above | 1.77 / 1.96 ns, skew 0.198 / 0.196 ns | `make clock-report`, run R23 |
+| slew, capacitance, fanout | Liberty and SDC limits | 4 pins of the scan_clk tree over 0.5 ns at ss, worst 0.635 ns (open); none at tt and ff | sign-off `electrical`, run R23 |
+| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R23 |
+| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R23 |
+| detailed router violations | none | 0 | sign-off `routing`, run R23 |
+| global route overflow | none | none | run R23 |
+| antennas | clean | 0 nets | sign-off `antenna`, run R23 |
+| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R23 |
 
-## Release 1.1
+## State after run R23
 
-Release 1.1 is run R22, the flow of commit fa895f9 (tag v1.1 marks the commit that records it). `signoff run signoff/bonham_llr.toml --release` on its layout gives **SIGNOFF PASS**, the lock included, and so does the ordinary run. The design's own clock report still misses the insertion limit at ss, so `make signoff` ends with an error and the block is not signed off against every target of the specification.
+Run R23 builds the register port as it now stands. A target's reset no longer lets an access complete during that reset: the return and request toggles pass a third flop beside the reset's synchronizer, an access completes only while its target is seen running, and the targets sample bundles that no reset changes (plan, "Resets"). The bench now fails an acknowledge that comes during the target's reset before the target could have taken the request, and sweeps target resets across status reads whose field has changed since the last snapshot. `make sync-skew` runs the reset tests with a synchronizer model whose first stage may resolve one edge late. The ECO stage now buffers a cell input that the route stage left over the antenna rule, and routes a step's leftover violation again in a session of its own.
 
-Closed since release 1.0, each with its run:
-
-- Antennas: 0 nets (R12: 4 SRAM input nets). Every register that drives a macro input stands beside its pin with no buffer between (run R15).
-- Slew: no pin over its limit at any corner (R12: 200 pins at ss). Repair wires are split at 500 um, the clock distribution runs in branches, and the ECO stage sizes up the driver of any pin over its limit (runs R15, R16, R18).
-- Global routing ends without overflow (R12: 514 tracks), with the groups of a channel sharing one branch (run R16).
-- Clock skew within 0.6 ns in every domain, mode and corner (R12: 0.87 and 0.90 ns at ss), after the ECO stage balances the trees on the routed wires (run R18).
-- scan_en is timed in shift, where it moves: the test program moves it at most 1 ns after scan_clk falls (plan, "Test-program rules"), and `make scan-enable-report` reports its paths (run R22).
+`signoff run signoff/bonham_llr.toml` on R23 gives **SIGNOFF FAIL** in the clone and SIGNOFF OPEN from the project folder, where `signoff/pending` lists the miss. The release bars allow no open item, so R23 is not a release. The one failed check is `electrical`: four pins of the scan_clk tree are over the 0.5 ns slew limit at ss (0.509 to 0.635 ns), because the tree builder left single wires of 1.3 to 1.7 mm behind clkbuf_16 drivers. Every other check passes. The design's own clock report misses insertion at ss as before.
 
 Open, in `signoff/pending` with figure and cause:
 
-- Clock insertion at ss: clk_adc 4.63 ns and clk_pix 5.00 ns against 3.5 ns in func and capture. The controller and trunk take 1.5 ns, and each path then passes a quadrant buffer and four or five repeaters of about 0.3 ns each. Four attempts missed it: the distributions of R12, R15 and R16 with trials T1 to T14, and the NAND controller with inverter hops of up to 1.25 mm (trials T15 to T19, runs R20 and R21). R21 met the limit on its routed wires (3.28 and 3.36 ns) but not the skew limit in clk_pix (0.74 ns), and the ECO stage could not route the 61 delay cells that would balance it. The fast corner meets the limit.
-- Size: 51,652 placed cells against the first plan's 35,000; the plan's corrected figure is 52,000.
+- Slew on the scan_clk tree at ss, as above. Repeaters on the long wires are the fix and have not been run.
+- Clock insertion at ss: clk_adc 4.68 ns and clk_pix 5.19 ns against 3.5 ns in func and capture. Four attempts missed it: the distributions of R12, R15 and R16 with trials T1 to T14, and the NAND controller with inverter hops of up to 1.25 mm (trials T15 to T19, runs R20 and R21). R21 met the limit on its routed wires (3.28 and 3.36 ns) but not the skew limit in clk_pix (0.74 ns). The fast corner meets the limit.
+- Size: 52,044 placed cells against the first plan's 35,000; the plan's corrected figure is 52,000.
+- `make sync-skew`: its resets run fails at seed 3 in the capture test, where a trigger that falls and rises again one clk_pix period later gives two capture pairs when the synchronizer resolves the second rise one edge late. The register_port and reset_sweep runs pass at every seed tried.
 
-The SRAM timing and the power figure rest on the macros' typical-only Liberty and are estimates. scan_en's buffer tree takes about 11 ns at ss, which is what limits the test program to a 1 ns window, and shift's port skew is 1.06 ns against 1.2 ns.
+The SRAM timing and the power figure rest on the macros' typical-only Liberty and are estimates. The shift port skew is 1.184 ns against 1.2 ns at ss.
+
+## Release 1.1
+
+Release 1.1 is run R22 (R18's layout, flow of commit fa895f9, tag v1.1), the last layout that gives **SIGNOFF PASS**, the lock included. Its register port acknowledges an adc or pix access during the target's reset when that reset falls after the request toggle has left clk_cfg and before the target takes it, and a status read then returns the previous snapshot. Its own clock report misses insertion at ss (clk_adc 4.14 to 4.63 ns, clk_pix 4.52 to 5.00 ns). Its figures are in `runs/r22_signoff.rst`.
 
 ## Release 1.0
 
@@ -74,6 +74,8 @@ make ci
 
 This is the landing gate that `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks, checks that the test cases and the coefficient ROM equal their generators' output, runs the clock-controller and four-state reset simulations, checks the documents, takes the flow through global placement with its floorplan, scan and constraint checks, shifts a pattern through all eight scan chains of the placed netlist, and runs sign-off's early check on the placed database. It prints `N passed, N failed`. Open items stand in `signoff/pending` with their figures.
 
+`make sync-skew` runs the bench's register_port, reset_sweep and resets runs at three seeds with `tests/sync_skew/sync_cell.sv` in place of the synchronizer, whose first stage may resolve one edge late. It stays out of `make ci` and `make signoff` while its resets run fails (see above).
+
 ## Layout and sign-off
 
 ```
@@ -91,7 +93,7 @@ This builds every result from the sources to GDS (`make synth floorplan place ct
 | `rtl/` | SystemVerilog, one module per file; `bonham_llr.sv` is the top |
 | `tb/` | the self-checking top-level bench (twelve runs) |
 | `model/` | the bit-exact reference model, the test-case generator and the coefficient generator |
-| `tests/` | generated cases, the controller simulation and the four-state reset simulation |
+| `tests/` | generated cases, the controller simulation, the four-state reset simulation and the synchronizer-skew runs |
 | `constraints/` | SDC by mode (func, shift, capture) |
 | `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan and clock-trial hooks |
 | `scripts/` | the landing gate, floorplan and flow checks, the layout picture |
