@@ -10,18 +10,20 @@ bonham-llr interface, and the function, floorplan and clocking in the
 bonham-llr plan. These notes give what the top must provide and what it can
 expect at the boundary.
 
-Release 1.1 is run R22, a ``make signoff`` from a clean checkout at commit
-b9819e9 that built every stage from synthesis to GDS at eight threads, ran
-the ECO stage, wrote the hand-off views and ran sign-off. It rebuilt R18's
-layout. Its placed, tree-stage, routed and final databases equal those of
-run R19 byte for byte. Against R18, the shift constraints now time
-``scan_en``, and ``make signoff`` also runs the scan-enable report. Every
-figure below is from R22 unless the text names another run.
+These notes describe run R23, a ``make signoff`` in a clean clone, which was
+run as the candidate for release 1.2. Synthesis, placement, the clock tree
+and routing ran at commit 82d823d, whose flow inputs equal those of 15f8a7e.
+The ECO stage, the hand-off views, the project's own reports and sign-off
+ran at commit 15f8a7e. R23 placed and routed the block from the present RTL,
+so its layout is its own. Every figure below is from R23 unless the text
+names another run.
 
-Sign-off passes on R22 (SIGNOFF PASS, 28 checks). The block is still not
-signed off, because the project's clock report misses the 3.5 ns insertion
-limit at ss in both functional domains. That miss and the other open items
-are listed at the end.
+R23 is not a release. Sign-off gives SIGNOFF FAIL: 27 checks pass and
+``electrical`` fails, because four pins of the scan_clk tree exceed the
+0.5 ns transition limit at ss in every mode. The project's clock report also
+misses the 3.5 ns insertion limit at ss in both functional domains. The last
+release is 1.1 (run R22), whose RTL predates the present register file. The
+failures and the other open items are listed at the end.
 
 Pins
 ----
@@ -30,7 +32,7 @@ Signal pins are shapes 1.2 um deep from the die edge and 0.3 um wide, at a
 pitch of 10.88 um on met3 and 9.2 um on met2. ``flow/pins.tcl`` places them
 from the frozen outline, so they move only with it. The south edge has no
 pins. The positions below were measured on run R9. The pin script has not
-changed since, and R22's floorplan check finds every port on its edge, layer
+changed since, and R23's floorplan check finds every port on its edge, layer
 and span, with ``clk_adc`` and ``clk_pix`` 0.34 um from mid-height.
 
 .. list-table::
@@ -77,11 +79,11 @@ The south-west corner of the die is kept free for the ADC trim fuse bank. It
 is a square of one fifth of the die height, from (0, 0) to
 (396.58, 396.58) um. The block has no rows, no cells and no met1 to met3
 shapes there (a hard placement blockage and routing obstructions on met1,
-met2 and met3). Only met4 and met5 may cross it. In run R22 the floorplan
+met2 and met3). Only met4 and met5 may cross it. In run R23 the floorplan
 check finds no row, cell or met1 to met3 grid shape in the square, and the
 hand-off read-back finds no met1 to met3 shape in the GDS there. That the
 shapes over the square are only the power grid's met4 and met5 straps was
-measured on run R9 and not again on R22.
+measured on run R9 and not on R23.
 
 The abstract leaves met1 to met3 open over the square for the fuse bank and
 its wiring. The fuse bank's own shapes must stay below met4.
@@ -110,7 +112,7 @@ straps themselves.
      - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 24.48 to
        1,955.68 um, each from x = 10.12 to 3,162.50 um
 
-The strap positions were not re-measured on R22. Its abstract read-back
+The strap positions were not measured again on R23. Its abstract read-back
 finds 72 shapes of each net on met5, as above. The top connects to the
 straps on met5, since the abstract obstructs met4 over the whole outline.
 We planned for a top that feeds them at least at both ends, on the west and
@@ -134,13 +136,13 @@ top should count.
      - source
    * - every met5 pin fed, 145 mW
      - ``VPWR`` 0.79 mV (0.044%), ``VGND`` 0.89 mV (0.049%)
-     - sign-off ``ir``, run R22
+     - sign-off ``ir``, run R23
    * - fed at the west and east ends, 78 mW
      - 11.8 mV at the worst point
      - bonham-llr plan, "Power grid and IR drop"
    * - fed at the west and east ends, 145 mW
      - about 22 mV
-     - the plan's estimate scaled by the current of run R22, not run
+     - the plan's estimate scaled by the current of run R23, not run
 
 We therefore ask the top to reserve 22 mV of each rail's 54 mV for the block,
 which leaves 32 mV for the top's grid up to the strap ends. The share rests on
@@ -149,19 +151,19 @@ the power estimate below, whose SRAM part is itself an estimate.
 Power
 -----
 
-Sign-off's ``power`` check on run R22 ran the sustained PAL workload
-(``test=pal_workload,case=pal_long``, 1.216 ms) in func mode at
+Sign-off's ``power`` check on run R23 ran the sustained PAL workload
+(``test=pal_workload,case=pal_long``, 1.217 ms) in func mode at
 tt_025C_1v80, with activity from a simulation without cell delays. Glitch
 power is therefore left out.
 
 ====================  ==============
-group                 run R22 (mW)
+group                 run R23 (mW)
 ====================  ==============
 SRAM macros           79.2
-clock network         35.6
+clock network         35.4
 sequential cells      19.6
-combinational cells   10.8
-total                 145.2
+combinational cells   10.9
+total                 145.1
 ====================  ==============
 
 The SRAM figure comes from the macros' typical-only Liberty views and is an
@@ -217,7 +219,7 @@ Insertion for chip-level balancing
 The table gives the clock arrival at the block's sinks, from its clock pin
 through the controller, with the extracted parasitics of each corner (ss at
 1.60 V and 100 C with maximum RC, ff at 1.95 V and -40 C with minimum RC).
-The figures come from ``make clock-report`` on run R22, as ``make signoff``
+The figures come from ``make clock-report`` on run R23, as ``make signoff``
 runs it.
 
 .. list-table::
@@ -227,64 +229,64 @@ runs it.
    * - clock and sinks
      - mode
      - corner
-     - run R22, commit b9819e9 (ns)
-   * - clk_adc, 3,811 sinks with 8 macro pins
+     - run R23 (ns)
+   * - clk_adc, 3,812 sinks with 8 macro pins
      - func, capture
      - ss
-     - 4.139 to 4.626, skew 0.487
+     - 4.161 to 4.680, skew 0.520
    * - clk_adc
      - func, capture
      - ff
-     - 1.562 to 1.743, skew 0.181
-   * - clk_pix, 1,898 sinks with 8 macro pins
+     - 1.572 to 1.770, skew 0.198
+   * - clk_pix, 1,899 sinks with 8 macro pins
      - func, capture
      - ss
-     - 4.519 to 4.998, skew 0.479
+     - 4.718 to 5.190, skew 0.473
    * - clk_pix
      - func, capture
      - ff
-     - 1.676 to 1.880, skew 0.204
-   * - clk_cfg, 69 sinks
+     - 1.759 to 1.955, skew 0.196
+   * - clk_cfg, 84 sinks
      - func
      - ss
-     - 2.947 to 2.963, skew 0.016
+     - 2.936 to 2.956, skew 0.020
    * - clk_cfg
      - func
      - ff
-     - 1.117 to 1.126, skew 0.008
-   * - scan_clk, 5,778 sinks with 16 macro pins
+     - 1.114 to 1.123, skew 0.009
+   * - scan_clk, 5,795 sinks with 16 macro pins
      - shift
      - ss
-     - 5.369 to 6.880, skew 1.511
+     - 5.201 to 6.984, skew 1.783
    * - scan_clk
      - shift
      - ff
-     - 2.023 to 2.603, skew 0.579
+     - 1.955 to 2.638, skew 0.683
    * - scan_clk, cfg domain
      - capture
      - ss / ff
-     - 5.369 to 5.385 / 2.023 to 2.031
+     - 5.201 to 5.221 / 1.955 to 1.965
 
 The limits are 3.5 ns of insertion for clk_adc and clk_pix and 0.6 ns of
 skew within each domain in every mode. At ss both functional clocks miss the
-insertion limit in run R22 and meet the skew limit. At ff they meet both. In
-shift each domain keeps the skew of its functional tree (0.487 ns for
-clk_adc's and 0.479 ns for clk_pix's at ss), so shift meets the skew limit
+insertion limit in run R23 and meet the skew limit. At ff they meet both. In
+shift each domain keeps the skew of its functional tree (0.520 ns for
+clk_adc's and 0.473 ns for clk_pix's at ss), so shift meets the skew limit
 too. The clock report sets no limit across domains, where scan_clk spreads
-over 1.511 ns at ss. Twelve sinks of each controller (its own registers and
-its reset synchronizer) hang on the port buffer ahead of the controller, at
-0.32 to 0.33 ns (ss) and 0.12 to 0.13 ns (ff).
+over 1.783 ns at ss and 0.683 ns at ff. Twelve sinks of each controller (its
+own registers and its reset synchronizer) hang on the port buffer ahead of
+the controller, at 0.314 to 0.324 ns (ss) and 0.122 to 0.126 ns (ff).
 
 Port budgets count from the mean clock arrival at the block's port registers.
-Sign-off's ``clocks`` check gives these arrivals for run R22.
+Sign-off's ``clocks`` check gives these arrivals for run R23.
 
 =========================  ================  ==========  ==========  ==========
 clock (mode)               port registers    ss (ns)     tt (ns)     ff (ns)
 =========================  ================  ==========  ==========  ==========
-clk_adc (func, capture)    20                4.112       2.303       1.551
-clk_pix (func, capture)    40                4.541       2.541       1.706
-clk_cfg (func)             52                2.814       1.602       1.069
-scan_clk (shift)           5,754             6.173       3.499       2.327
+clk_adc (func, capture)    20                4.149       2.327       1.567
+clk_pix (func, capture)    40                4.732       2.642       1.775
+clk_cfg (func)             52                2.803       1.599       1.065
+scan_clk (shift)           5,771             6.136       3.469       2.308
 =========================  ================  ==========  ==========  ==========
 
 In shift every scan flop is a port register, because ``scan_en`` is timed
@@ -328,24 +330,25 @@ The flow stitches eight chains by location after placement. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, with a ``dlxtn`` lockup latch wherever
 it passes from one domain to the next. The controllers' registers and the
 reset synchronizers are not scanned. The chains below are those of run
-R22, from the flow's chain report. The scan shift simulation traces all
-eight on R22's final database and finds each chain's length at ``scan_out``
+R23, from the flow's chain report. The scan shift simulation traces all
+eight on R23's final database and finds each chain's length at ``scan_out``
 as in the report.
 
 =====  ======  =================  ==============
 chain  flops   domains            lockup latches
 =====  ======  =================  ==============
-0      719     clk_adc            0
-1      720     clk_adc            0
-2      719     clk_adc            0
-3      719     clk_adc            0
-4      719     clk_adc            0
-5      720     clk_adc, clk_pix   1
-6      719     clk_pix            0
-7      719     clk_pix, clk_cfg   1
+0      721     clk_adc            0
+1      722     clk_adc            0
+2      721     clk_adc            0
+3      722     clk_adc            0
+4      721     clk_adc            0
+5      721     clk_adc, clk_pix   1
+6      722     clk_pix            0
+7      721     clk_pix, clk_cfg   1
 =====  ======  =================  ==============
 
-A full load or unload takes 720 scan_clk cycles (28.8 us at 25 MHz).
+The chains hold 5,771 flops. A full load or unload takes 722 scan_clk cycles
+(28.88 us at 25 MHz).
 
 Order and waits
 ~~~~~~~~~~~~~~~
@@ -360,7 +363,7 @@ of the bonham-llr plan ("Test-program rules") and runs in this order.
    port minimum.
 2. Wait at least 150 ns after ``scan_mode`` rises. The functional legs of the
    controllers close within four and a half clk_pix periods.
-3. Raise ``scan_en`` while scan_clk is low, shift 720 cycles, and lower
+3. Raise ``scan_en`` while scan_clk is low, shift 722 cycles, and lower
    ``scan_en`` while scan_clk is low. The gate latches then pass whole
    scan_clk pulses in every domain at once.
 4. Pulse ``scan_trigger_adc`` or ``scan_trigger_pix``. A trigger acts only
@@ -384,7 +387,7 @@ of the bonham-llr plan ("Test-program rules") and runs in this order.
 
 Through a capture pattern the register port stays idle and every reset
 stays high, and they change only between patterns. The controller
-simulations (RTL, and the routed cells at ss and ff on run R22) run the mode
+simulations (RTL, and the routed cells at ss and ff on run R23) run the mode
 changes, shifts and triggers of this program at several phase offsets, with
 each trigger high for 60 ns and 150 ns between a trigger's fall and the next
 step, with scan_clk both running and stopped.
@@ -394,15 +397,15 @@ Scan port timing
 
 In shift, ``scan_in`` has an input delay of 0 ns (min) to 16.0 ns (max) and
 ``scan_out`` an output delay of 0 ns to 16.0 ns, both on scan_clk and
-counted from the mean scan_clk arrival at the port registers (6.173 ns at
-ss in run R22, see above). In func and capture the tester ignores chain data,
+counted from the mean scan_clk arrival at the port registers (6.136 ns at
+ss in run R23, see above). In func and capture the tester ignores chain data,
 so both are bounded by a 40 ns maximum delay with no hold check.
 ``scan_out`` is the only output not driven straight from a flip-flop.
 
-``scan_en`` reaches the ``SCE`` pins of 5,754 scan flops and six functional
+``scan_en`` reaches the ``SCE`` pins of 5,771 scan flops and six functional
 clock gates, the scan-leg gate enables of both controllers and their two
-scan-closed synchronizers, 5,764 pins in all. ``make scan-enable-report``
-in run R22, with the shift SDC and the hand-off parasitics, gives the slack
+scan-closed synchronizers, 5,781 pins in all. ``make scan-enable-report``
+in run R23, with the shift SDC and the hand-off parasitics, gives the slack
 below.
 
 .. list-table::
@@ -413,12 +416,12 @@ below.
      - least setup slack (ns)
      - least hold slack (ns)
    * - ss
-     - +1.107 (clk_adc scan-closed synchronizer), +1.859 (clk_adc scan-leg
-       gate), +5.633 (``SCE``)
-     - +20.166 (``SCE``)
+     - +1.137 (clk_adc scan-closed synchronizer), +1.699 (clk_adc scan-leg
+       gate), +4.930 (``SCE``)
+     - +20.186 (``SCE``)
    * - ff
-     - +11.657 (clk_adc scan-leg gate)
-     - +19.966 (``SCE``)
+     - +11.590 (clk_adc scan-leg gate)
+     - +20.036 (``SCE``)
 
 Port budgets
 ------------
@@ -494,7 +497,7 @@ Hand-off views
 existing run into ``build/flow/handoff/`` and reads each one back. It never
 starts a flow stage. ``RESULTS`` (or ``FINAL_ODB`` and ``FINAL_GDS``) and
 ``HANDOFF`` point it at another run and folder. ``make signoff`` runs it after
-the GDS. In run R22 it wrote every view below and read each one back, and
+the GDS. In run R23 it wrote every view below and read each one back, and
 every read-back log ends without a failure.
 
 .. list-table::
@@ -542,40 +545,54 @@ The integrator should note the following.
   arrivals above or from the timing models.
 - The timing models are made in func mode only. Shift and capture at the top
   need the netlist, the SPEF and the mode SDCs.
-- The abstract of run R22 carries obstructions on met1 to met4 only, none
+- The abstract of run R23 carries obstructions on met1 to met4 only, none
   of them on met1 to met3 in the keep-out (read-back in ``make signoff``).
   That met1 to met3 are obstructed over the rest of the outline and met4
-  over the whole of it was measured on run R9's abstract and not again on
-  R22. li1 and met5 carry no obstruction. The top must keep its own li1 out
-  of the outline. met5 holds only the supply straps.
+  over the whole of it was measured on run R9's abstract and not on R23.
+  li1 and met5 carry no obstruction. The top must keep its own li1 out of
+  the outline. met5 holds only the supply straps.
 - Only the ss and ff corners are handed off. Sign-off also times tt.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` or in the run records, and each is a figure
-of run R22 unless stated.
+Each item is a figure of run R23 unless stated.
 
-- The block is not signed off. Sign-off passes, but ``make signoff`` ends
-  with an error because the project's clock report misses the insertion
-  limit at ss. The project's other checks pass: the scan-enable report,
-  the floorplan check, the scan shift simulation, the controller simulation
-  on the routed cells at ss and ff, and the bench at five seeds (60 of 60
-  runs). Setup and hold meet in every mode and corner, with the least setup
-  slack +0.138 ns (func and capture, ss) and the least hold slack
-  +0.068 ns (ff).
+- The block is not signed off. Sign-off fails on ``electrical`` alone. At ss,
+  in func, shift and capture, four pins of the scan_clk tree exceed the
+  0.5 ns transition limit of ``common.sdc``:
+
+  ============================================  ===============
+  pin                                           transition (ns)
+  ============================================  ===============
+  ``u_clock_controller_adc/u_gate_scan`` CLK    0.635
+  ``u_clock_mux_cfg`` A1                        0.629
+  ``clkbuf_1_0_0_scan_clk`` X                   0.571
+  ``clkbuf_0_scan_clk`` A                       0.509
+  ============================================  ===============
+
+  The ECO stage's ss steps report four slew misses and resize no driver
+  for them. Every other pin meets its limit, the 144 listed SRAM pins
+  included, and tt and ff have no miss.
+- ``make signoff`` also ends with an error because the project's clock
+  report misses the insertion limit at ss. The project's other checks pass:
+  the scan-enable report, the floorplan check, the scan shift simulation,
+  the controller simulation on the routed cells (20 of 20 runs at ss and at
+  ff), and the bench at five seeds (60 of 60 runs). Setup and hold meet in
+  every mode and corner, with the least setup slack +0.930 ns (func and
+  capture, ss) and the least hold slack +0.078 ns (ff).
 - Clock insertion at ss misses 3.5 ns in func and capture. clk_adc reaches
-  4.63 ns and clk_pix 5.00 ns. Skew meets 0.6 ns in every domain and mode
-  (0.487 ns and 0.479 ns at ss), and the fast corner meets both limits
-  (1.74 ns and 1.88 ns). The distributions of runs R12, R15 and R16 and
+  4.680 ns and clk_pix 5.190 ns. Skew meets 0.6 ns in every domain and mode
+  (0.520 ns and 0.473 ns at ss), and the fast corner meets both limits
+  (1.770 ns and 1.955 ns). The distributions of runs R12, R15 and R16 and
   trials T1 to T14 all missed the insertion limit.
-- The block places 51,652 cells against the 35,000 first planned. The
+- The block places 52,044 cells against the 35,000 first planned. The
   plan's "Size" section derives 52,000 from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'
   typical-only views and are estimates.
-- The ``scan_en`` tree is slow. Its farthest pins, in the clk_adc
-  controller, lie about 11 ns of buffers from the port at ss (11.3 ns,
-  measured on R18's layout, which R22 rebuilt unchanged), so the test
-  program may change ``scan_en`` only in a 1 ns window after scan_clk falls
-  (bonham-llr plan, "Test-program rules"). That window leaves +1.107 ns of
-  setup slack at ss (see "Scan port timing").
+- The ``scan_en`` tree is slow. On R18's layout its farthest pins, in the
+  clk_adc controller, were 11.3 ns of buffers from the port at ss, and that
+  delay was not measured on R23. The test program may therefore change
+  ``scan_en`` only in a 1 ns window after scan_clk falls (bonham-llr plan,
+  "Test-program rules"). That window leaves +1.137 ns of setup slack at ss
+  (see "Scan port timing").
