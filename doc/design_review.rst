@@ -8,13 +8,17 @@ or ``interface.rst`` (or the reason for none), and the test or run that covers
 it. Bench runs are named by their plusargs. The status gives the result of the
 last run that covers the item.
 
-Release 1.1 is run R22, ``make signoff`` from a clean checkout at commit
-b9819e9, whose tree is that of fa895f9. Its placed, tree-stage, routed and ECO
-databases equal those of runs R18 and R19 byte for byte, so it judges R18's
-layout. Sign-off gives SIGNOFF PASS with 28 checks, and of the design's own
-checks only the clock report's insertion at ss fails (DR-5). In R22 every
-bench run passes on the RTL and on the synthesized and routed netlists, and at
-seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
+The statuses below are those of run R23, ``make signoff`` in a clean clone,
+which was run as the candidate for release 1.2. Synthesis to routing ran at
+commit 82d823d, whose flow inputs equal those of 15f8a7e, and the ECO stage,
+the design's own checks and sign-off at 15f8a7e. R23 placed and routed the
+present RTL, so it judges a new layout. It is not a release. Sign-off gives
+SIGNOFF FAIL, with 27 checks passing and ``electrical`` failing on four pins
+of the scan_clk tree above the 0.5 ns transition limit at ss (DR-11). Of the
+design's own checks only the clock report's insertion at ss fails (DR-5).
+In R23 every bench run passes on the RTL and on the synthesized and routed
+netlists, and at seeds 1 to 5. An item that R23 does not cover keeps the run
+that last did. The last release is 1.1 (run R22).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +42,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
      - ``+test=overrun`` (source 1% fast, reader held, several overruns),
        ``+test=sources`` and ``+test=backlog_drain`` (no sync for 192 us,
        then a normal signal)
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-2
      - A 922-word line in a 2,048-word ring could start at any word, so nine
        lines in ten spread over four macros per channel instead of two.
@@ -47,7 +51,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        written to both slots.
      - RTL slot assertion in every bench run, exact-output checks of
        ``+test=pal_workload`` and ``+test=ntsc_workload``
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-3
      - The scan leg's enable was synchronized in scan_clk. At shift to capture
        two slow scan_clk edges still reached the adc and pix flops, and at
@@ -61,7 +65,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        offsets or more
      - passes at 10 offsets at commit fa895f9, and
        ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
-       run R22's routed layout
+       run R23's routed layout
    * - DR-4
      - After an even number of writes both toggles were 0. An adc reset put
        the shadow back to PAL with nothing to reload while the register read
@@ -74,7 +78,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
      - ``+test=resets``, ``+test=register_port`` (both toggle parities against a
        reset at each handshake phase, a write and a status read in the first
        cycle after each reset)
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-5
      - With clock pins anywhere and no trunk plan, the farthest clk_adc sinks
        were 2.85 mm away, and insertion was 3.46 ns at ss before extraction and
@@ -85,10 +89,10 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
      - trial tree after placement, then the project's clock script after the
        tree and after routing at both corners
-     - open: routed (run R22) at ss in func and capture, clk_adc 4.14 to
-       4.63 ns and clk_pix 4.52 to 5.00 ns. Skew is 0.487 and 0.479 ns,
-       within 0.6 ns in every mode, and the fast corner meets both (1.56 to
-       1.74 ns and 1.68 to 1.88 ns). A fourth attempt, with NAND controller
+     - open: routed (run R23) at ss in func and capture, clk_adc 4.16 to
+       4.68 ns and clk_pix 4.72 to 5.19 ns. Skew is 0.520 and 0.473 ns,
+       within 0.6 ns in every mode, and the fast corner meets both (1.57 to
+       1.77 ns and 1.76 to 1.96 ns). A fourth attempt, with NAND controller
        legs after trials T15 to T19 (``runs/t15_clock_trials.rst``), met the
        limit on run R21's routed tree before the ECO stage's balance step,
        whose reroute of 109 nets failed, so it did not land
@@ -102,7 +106,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
      - The descriptor carries the standard and the mode latched at the line's
        own edge, and the reader takes them only from there.
      - ``+test=standard_change``
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-7
      - A clk_pix register loaded only at a line start. With no video, a second
        write to it either hung the port or changed data under a pending load.
@@ -112,7 +116,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        once when the domain is idle.
      - ``+test=register_port``, repeated writes with and without video, value
        and first line checked
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-8
      - The master drops ``cfg_req`` one edge after ``cfg_ack``, so the block
        sampled the old request again and its acknowledge was taken for the
@@ -122,7 +126,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        ``interface.rst`` states.
      - ``+test=register_port``, back-to-back accesses, a write right after a
        status read, a read right after a write to one address
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-9
      - Logically exclusive clock groups between clk_adc and clk_pix in capture
        removed the bound from every crossing, and sign-off's ``constrained``
@@ -135,7 +139,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        ``exceptions`` clean
      - ``constrained``, ``exceptions`` and ``crossings`` pass in all modes on
        the routed layout, with a reason for each of the 57 exceptions
-       (run R22)
+       (run R23)
    * - DR-10
      - A 70 um read channel has 82 usable met3 tracks against the 126 to 134
        planned nets, and the middle write channel 58 against about 75.
@@ -146,10 +150,10 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - passes: global routing in run R22 ends with no overflow on any
-       layer, and the routed database that follows equals R16's and R19's
-       byte for byte. R16's branch distribution first removed the overflow
-       (R12: 514 tracks over, R15: 748). The vertical channel is 120 um wide.
+     - passes: global routing in run R23 ends with no overflow on any
+       layer, and routing ends with no violation. R16's branch distribution
+       first removed the overflow (R12: 514 tracks over, R15: 748). The
+       vertical channel is 120 um wide.
    * - DR-11
      - ``addr1`` pins lie on three edges, and the 0.04 ns transition limit on
        the address pins is met only by a ``clkinv_16`` within 30 um, so 144
@@ -159,18 +163,19 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        without the limit, the SDC's own limit there, the pins listed as macro
        pins with the reason, ``wmask0`` tied high.
      - sign-off's electrical check after routing
-     - the 144 macro pins are held to the SDC's limit, and ``electrical``
-       finds no slew, capacitance or fanout miss in any mode or corner
-       (run R22)
+     - the 144 macro pins are held to the SDC's limit and meet it in every
+       mode and corner (run R23). ``electrical`` fails at ss in every mode
+       on four pins of the scan_clk tree, none of them a macro pin (worst
+       0.635 ns against 0.5 ns, the clk_adc controller's scan-leg gate)
    * - DR-12
      - Once skew and clock OCV count, a clk_adc stage at ss has about 8.75 ns
        before wire, so seven full-adder levels (8.6 ns) left 0.15 ns.
      - medium
      - Six full-adder levels budgeted per clk_adc stage.
      - placed timing at ss with scan flops, clock gates, OCV and uncertainty
-     - routed setup met at ss in func and capture (run R22). The worst
-       clk_adc path, in the burst tracker, has +0.99 ns, and the design's
-       worst, on clk_pix, +0.138 ns.
+     - routed setup met at ss in func and capture (run R23). The worst
+       clk_adc path, in the burst tracker, has +0.930 ns and is the
+       design's worst. clk_pix's worst has +3.134 ns.
    * - DR-13
      - The throughput figure counted only lines whose successor was queued when
        they began, which needs a full line of backlog that a two-slot buffer
@@ -180,7 +185,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        beat, and a workload that holds the reader for a line to create them.
      - ``+test=pal_workload`` and ``+test=ntsc_workload`` print the figures, and
        sign-off's ``goals`` check reads them
-     - passes, 3,456 and 3,432 (run R22)
+     - passes, 3,456 and 3,432 (run R23)
    * - DR-14
      - The limits file allows 70,000 cells, twice the planned 35,000.
      - low
@@ -188,7 +193,7 @@ seeds 1 to 5. An item that R22 does not cover keeps the run that last did.
        synthesis settings alone move the count by about half. The placed-cell
        count against 35,000 is tracked, with ``TAPS`` as its parameter.
      - placed-cell count in each run record
-     - 51,652 placed in run R22 (R12: 52,274). The plan's size is corrected
+     - 52,044 placed in run R23 (R12: 52,274). The plan's size is corrected
        from R12 (``plan.rst``, "Size").
 
 Further cases
@@ -212,12 +217,25 @@ A second reading of the plan found four more faults.
        and flops released near a clock edge could go metastable.
      - high
      - A foreign reset passes a two-flop synchronizer and acts as a synchronous
-       clear. Each domain's own reset still asserts asynchronously.
-     - ``+test=resets`` (each reset alone in mid-traffic, at its minimum length,
-       in each cycle of a transfer), ``tests/reset_x``, sign-off's crossings
-       check
-     - passes (bench and ``crossings`` in every mode, run R22), and
-       ``tests/reset_x`` passes at commit fa895f9
+       clear. Each domain's own reset still asserts asynchronously. Toggles
+       and pointers that a reset clears at once also cross as data, and no
+       receiver uses them. The handshake toggles pass a third flop, and the
+       targets sample sent bundles that have no reset (``plan.rst``,
+       "Resets").
+     - ``+test=resets`` (each reset alone, together and in random sets, at its
+       minimum length in mid-traffic), ``+test=register_port`` (target and
+       cfg resets at each step of the handshake, target resets in each
+       clk_cfg cycle of status reads with video, and an acknowledge during a
+       target reset is an error in every access), ``+test=reset_sweep`` (adc
+       and pix resets swept one clk_pix cycle at a time ahead of a line's
+       start), ``make sync-skew`` (those three runs with synchronizers whose
+       first stage may resolve one edge late), ``tests/reset_x``, sign-off's
+       crossings check
+     - passes in run R23 (the three bench runs on the RTL and both netlists,
+       and ``crossings`` in every mode). ``tests/reset_x`` passes at commit
+       15f8a7e. ``make sync-skew`` at 15f8a7e passes register_port and
+       reset_sweep at seeds 1 to 8, and its resets run fails at seed 3 on a
+       capture-test check unrelated to resets (``signoff/pending``)
    * - DR-16
      - A dropped line left a gap in the monotonic word counts. A Gray-coded
        release count cannot cross such a gap, which is a multi-bit jump, unless
@@ -226,7 +244,7 @@ A second reading of the plan found four more faults.
      - The writer rewinds its local count to the dropped line's start. Counts
        stay contiguous, and only the release count crosses.
      - ``+test=overrun``, ``+test=blanking_drop``, ``+test=ratio_sweep``
-     - passes (bench, run R22)
+     - passes (bench, run R23)
    * - DR-17
      - A source 50 ppm fast fills the one-line backlog after about 20,000 lines
        (1.3 s). The overrun rule then drops whichever line is being written,
@@ -236,7 +254,7 @@ A second reading of the plan found four more faults.
        vertical-interval line is dropped on purpose and counted in
        BLANKING_DROP_COUNT. The overrun rule stays as the fallback.
      - ``+test=blanking_drop``
-     - passes (bench, run R22), with one line of 16 dropped
+     - passes (bench, run R23), with one line of 16 dropped
    * - DR-18
      - The scan leg had no interlock with the functional leg. Raising
        ``scan_mode`` and ``scan_en`` while the functional clock ran could open
@@ -249,7 +267,7 @@ A second reading of the plan found four more faults.
      - ``tests/controller``
      - passes at 10 offsets at commit fa895f9, and
        ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
-       run R22's routed layout
+       run R23's routed layout
 
 The analysis of the surviving mutants after RTL freeze found one more.
 
@@ -279,7 +297,7 @@ The analysis of the surviving mutants after RTL freeze found one more.
        until the flag sets and drains in the gap before lock, ADC_STATUS is
        read after the next push, and the vertical interval that follows must
        lose no line
-     - passes (bench, run R22). The frozen RTL fails it, with ADC_STATUS
+     - passes (bench, run R23). The frozen RTL fails it, with ADC_STATUS
        0x0004 after the drain and the first line of the vertical interval
        dropped
 
@@ -295,7 +313,7 @@ Weaknesses of the bench
 Runs of the bench at seeds 1 to 5 (``make bench-seeds``) found three faults in
 the bench itself, with the RTL behaving as ``interface.rst`` describes. All
 three are fixed in the bench, and every run now passes at seeds 1 to 5 and at
-the default seed that sign-off uses (run R22, 60 of 60 at seeds 1 to 5).
+the default seed that sign-off uses (run R23, 60 of 60 at seeds 1 to 5).
 
 - ``+test=register_port +seed=3``: the latency check took the time one
   clk_cfg cycle after the acknowledge and compared it with the bound for the
@@ -330,28 +348,47 @@ Some limits remain:
   with its own functional models of the six kit cells in the RTL
   (``tests/bench_seeds/cells.sv``). Under Verilator the bench fails with the
   kit's UDP models of these cells.
+- The capture test in ``+test=resets`` lowers a clk_pix trigger and raises
+  it again one period later, inside the open pair and with no edge of margin.
+  When ``make sync-skew`` resolves that rise one edge late, it reaches the
+  controller after the pair has closed and starts a second pair, and the
+  check fails (seed 3 at skew probability 0.5, commit 15f8a7e). The bench
+  expects the rise to be ignored, which holds only while it reaches the
+  controller inside the pair (``plan.rst``, "Clock controllers").
 
-In run R22, sign-off's mutant check on the RTL with the DR-19 fix (patience
-16) caught 27 of 30 mutants and 17 of 20 control mutants, and proved four and
-two others equivalent. ``+test=backlog_drain`` catches mutant 111 (the clear
-condition of the backlog flag stuck at 0), which survived while the clear rule
-could not act. The equivalence proofs of mutants 0 (``divide_steps`` not
-reset) and 12 (``total[24]`` of the clamp stuck at 0) stopped at their time
-limit with patience 4. With 8 the proof of mutant 0 completes, and with 16 both
-do, as in R22. Three survivors remain, and no new test was written for them:
+In run R23, sign-off's mutant check (patience 16) caught 27 of 30 mutants
+and 16 of 20 control mutants, and proved four and two others equivalent
+(sign-off's ``mutants.csv``). The equivalence proofs of mutants 0
+(``divide_steps`` not reset) and 12 (``total[24]`` of the clamp stuck at 0)
+complete with patience 16. With patience 4 both stopped at their time limit
+in earlier runs. R22's draw held mutant 111 (the clear condition of the
+backlog flag stuck at 0), which ``+test=backlog_drain`` caught. R23 leaves
+three survivors and four control survivors, and no new test was written for
+them.
+
+The three survivors were analysed on earlier RTL. ``rtl/horizontal_pll.sv``
+and ``rtl/reset_sync.sv`` are unchanged since, so the analyses of mutants 5
+and 17 still apply. Mutant 14 lies in the register file, whose handshake has
+changed.
 
 - Mutant 5 (bit 7 of ``broad_from_predicted``) acts only where a broad pulse
   ends on the sample of a prediction. The specification leaves that order
   open, and ``make_cases.py`` refuses such a case.
 - Mutant 14 (a first synchronizer stage of ``pix_cfg_running`` without reset)
-  lets the flag rise one clk_pix edge early after a reset. An earlier bounded
-  proof of the handshake found that this never reaches ``pix_capture`` or
-  ``pix_return``.
+  lets the flag rise one clk_pix edge early after a pix reset. A bounded
+  proof on the handshake before the request toggles' third flop found that
+  this never reaches ``pix_capture`` or ``pix_return``. The proof has not
+  been run on the present register file.
 - Mutant 17 (the pix controller's reset synchronizer bypassed) delays the pix
   reset release only when ``scan_mode`` toggles during the reset, and the
   specification does not fix that release time.
 
-The three control survivors, 91 (``broad_valid`` inverted where
-``broad_from_previous`` loads), and 103 and 106 (``!mix_strobe`` and
-``!coefficient_valid`` stuck at 1 in the burst tracker's ``drained``), have
-not been analyzed.
+The four control survivors have not been analysed.
+
+- Mutant 91 inverts ``broad_valid`` where ``broad_from_previous`` loads.
+- Mutant 94 holds ``adc_request_seen ^ adc_return`` at 1 in
+  ``adc_capture``, so the adc half of the handshake loads the sent bundle
+  and the status snapshot at every clk_adc edge while it sees the cfg domain
+  running, not only when a request arrives.
+- Mutants 104 and 107 hold ``!mix_strobe`` and ``!coefficient_valid`` at 1 in
+  the burst tracker's ``drained`` (R22's control survivors 103 and 106).
