@@ -50,7 +50,7 @@ The SRAM timing and the power figure rest on the macros' typical-only Liberty an
 
 ## Release 1.1
 
-Release 1.1 is run R22 (R18's layout, flow of commit fa895f9, tag v1.1), the last layout that gives **SIGNOFF PASS**, the lock included. Its register port acknowledges an adc or pix access during the target's reset when that reset falls after the request toggle has left clk_cfg and before the target takes it, and a status read then returns the previous snapshot. Its own clock report misses insertion at ss (clk_adc 4.14 to 4.63 ns, clk_pix 4.52 to 5.00 ns). Its figures are in `runs/r22_signoff.rst`.
+Release 1.1 is run R22 (R18's layout, flow of commit fa895f9, tag v1.1), the last layout that gives **SIGNOFF PASS**, the lock included. Its register port acknowledges an adc or pix access during the target's reset when that reset falls after a 1-to-0 request toggle has left clk_cfg and before the target takes it, and a status read then returns the previous snapshot. Its own clock report misses insertion at ss (clk_adc 4.14 to 4.63 ns, clk_pix 4.52 to 5.00 ns). Its figures are in `runs/r22_signoff.rst`.
 
 ## Release 1.0
 
