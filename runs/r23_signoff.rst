@@ -82,7 +82,10 @@ Sign-off
 --------
 
 ``signoff run`` in the clone gives SIGNOFF FAIL with 27 checks passed and
-``electrical`` failed. ``runs/signoff.csv`` holds R23's figures.
+``electrical`` failed. From the project's folder at commit 6b2b578, on R23's
+results, it gives SIGNOFF OPEN with 29 checks passed, the lock and the record
+of ``runs/signoff.csv`` among them, and ``electrical`` open under
+``signoff/pending``. ``runs/signoff.csv`` holds R23's figures.
 
 ======================  ========================================================
 check                   result

@@ -37,7 +37,7 @@ Figures are those of run R23: `make signoff` in a clone, synthesis to routing at
 
 Run R23 builds the register port as it now stands. A target's reset no longer lets an access complete during that reset: the return and request toggles pass a third flop beside the reset's synchronizer, an access completes only while its target is seen running, and the targets sample bundles that no reset changes (plan, "Resets"). The bench now fails an acknowledge that comes during the target's reset before the target could have taken the request, and sweeps target resets across status reads whose field has changed since the last snapshot. `make sync-skew` runs the reset tests with a synchronizer model whose first stage may resolve one edge late. The ECO stage now buffers a cell input that the route stage left over the antenna rule, and routes a step's leftover violation again in a session of its own.
 
-`signoff run signoff/bonham_llr.toml` on R23 gives **SIGNOFF FAIL** in the clone and SIGNOFF OPEN from the project folder, where `signoff/pending` lists the miss. The release bars allow no open item, so R23 is not a release. The one failed check is `electrical`: four pins of the scan_clk tree are over the 0.5 ns slew limit at ss (0.509 to 0.635 ns), because the tree builder left single wires of 1.3 to 1.7 mm behind clkbuf_16 drivers. Every other check passes. The design's own clock report misses insertion at ss as before.
+`signoff run signoff/bonham_llr.toml` on R23 gives **SIGNOFF FAIL** in the clone, and SIGNOFF OPEN from the project folder (29 checks pass, the lock included), where `signoff/pending` lists the miss. The release bars allow no open item, so R23 is not a release. The one failed check is `electrical`: four pins of the scan_clk tree are over the 0.5 ns slew limit at ss (0.509 to 0.635 ns), because the tree builder left single wires of 1.3 to 1.7 mm behind clkbuf_16 drivers. Every other check passes. The design's own clock report misses insertion at ss as before.
 
 Open, in `signoff/pending` with figure and cause:
 
