@@ -338,7 +338,10 @@ sync-skew:
 # own final report and GDS steps run. The netlist and SDC are copied from
 # beside ECO_ODB. Every input is a plain file, so no flow stage is rebuilt.
 ECO_ODB ?= $(ROUTED_ODB)
-# The balance step (balance:slow) comes first and puts delay cells ahead of
+# The clock step (clock:slow) comes first. It takes out the tree builder's
+# root buffer beside each trunk tap, and puts clkbuf_16 repeaters on clock
+# nets whose slew at ss comes near the limit (flow/eco_clock.tcl).
+# The balance step (balance:slow) follows and puts delay cells ahead of
 # the clock nets whose sinks all arrive more than 0.5 ns ahead of their
 # domain's latest sink on the extracted wires (flow/eco.tcl). The slow step
 # (func:slow) follows and repairs setup by sizing and pin swaps only, and
@@ -347,9 +350,9 @@ ECO_ODB ?= $(ROUTED_ODB)
 # the nine changed nets in read channel B, where global routing had
 # overflowed, left 18 met1 shorts; on run R16, whose global routing ended
 # with no overflow, its changed nets routed to 0 violations.
-ECO_STEPS ?= balance:slow func:slow shift:fast capture:fast func:fast
+ECO_STEPS ?= clock:slow balance:slow func:slow shift:fast capture:fast func:fast
 export ECO_SLEW_REPAIR ?= 1
-ECO_INPUTS := flow/eco.tcl flow/eco_routing.tcl flow/eco_reroute.tcl flow/clock_balance.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/eco_routing.tcl flow/eco_reroute.tcl flow/clock_balance.tcl flow/global_route.tcl flow/padding.tcl flow/repair.tcl $(SDC_INPUTS)
 $(FLOW_BUILD)/eco.hash: INPUTS = $(ECO_INPUTS)
 
 # make signoff takes the ECO stage's result, rebuilt when the routed

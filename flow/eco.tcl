@@ -10,14 +10,14 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_MODE ECO_CORNER ECO_SPEF} {
 }
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
-if {$mode ni {func shift capture balance}} {
-  error "ECO: ECO_MODE is $mode, not func, shift, capture or balance"
+if {$mode ni {func shift capture clock balance}} {
+  error "ECO: ECO_MODE is $mode, not func, shift, capture, clock or balance"
 }
 if {$corner ni {slow fast}} {
   error "ECO: ECO_CORNER is $corner, not slow or fast"
 }
-if {$mode eq "balance" && $corner ne "slow"} {
-  error "ECO: the balance step is made at the slow corner"
+if {$mode in {clock balance} && $corner ne "slow"} {
+  error "ECO: the $mode step is made at the slow corner"
 }
 file delete $::env(ECO_OUTPUT)
 
@@ -32,7 +32,7 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/[expr {$mode eq "balance" ? "func" : $mode}].sdc
+source $::env(PROJECT_DIR)/constraints/[expr {$mode in {clock balance} ? "func" : $mode}].sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -215,7 +215,10 @@ proc add_buffer {master input_net point name} {
   return [place_clock_buffer $master $input_net {*}$point eco_$name]
 }
 
-if {$mode eq "balance"} {
+set ::eco_rerouted_nets {}
+if {$mode eq "clock"} {
+  source $::env(FLOW_DIR)/eco_clock.tcl
+} elseif {$mode eq "balance"} {
   set roots [dict create]
   foreach net [$block getNets] {
     if {[regexp {^(clk_adc|clk_pix)_(tap|gate)_[0-9]+$} [$net getName] -> clock]} {
@@ -309,6 +312,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $::eco_rerouted_nets {
+  if {$net ni $nets} {
+    lappend nets $net
+  }
+}
 puts "ECO $mode: $added cells added, $resized resized or moved, [llength $nets] nets to route again"
 foreach net $nets {
   if {[$net getSigType] eq "CLOCK"} {
@@ -317,7 +325,7 @@ foreach net $nets {
 }
 
 # An unchanged design is not written, and the next mode reads the input.
-if {$added + $resized == 0} {
+if {$added + $resized + [llength $::eco_rerouted_nets] == 0} {
   global_route -end_incremental
   puts "ECO $mode: no change, nothing written"
   exit
