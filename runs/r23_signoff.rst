@@ -1,5 +1,5 @@
-R23: release 1.2
-================
+R23: register port repaired, not signed off
+===========================================
 
 Run R23 is ``make signoff`` in a clone of the project, every stage at eight
 threads. Synthesis to routing ran at commit 82d823d. The ECO stage, the

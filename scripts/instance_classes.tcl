@@ -138,16 +138,16 @@ foreach port {clk_adc clk_pix clk_cfg scan_clk} {
 
 # CLASS RULES
 # First match wins. The clock names are those of flow/clock_trunk.tcl,
-# flow/clock_tree.tcl and flow/post_cts.tcl, with the cross buffer of runs R8
-# and R9 and the quadrant buffers of runs up to R9, and those of the tree
-# builder (clkbuf_*, clkload*).
+# flow/clock_tree.tcl, flow/post_cts.tcl and flow/eco_clock.tcl, with the
+# cross buffer of runs R8 and R9 and the quadrant buffers of runs up to R9,
+# and those of the tree builder (clkbuf_*, clkload*).
 set repair_prefix {^(place|wire|load_slew|max_cap|max_length|fanout|rebuffer|split|clone|gain)[0-9]+$}
 set clock_rules {
   {^(clk_adc|clk_pix|scan_clk)_port_buffer[0-9]*$} "port buffers"
   {^clk_(adc|pix)_trunk_[0-9]+(_[01])?_driver$} "trunk inverters"
   {^clk_(adc|pix)_cross_driver$} "cross buffers"
   {^clk_(adc|pix)_quadrant_[0-9]+_driver$} "quadrant buffers"
-  {^clk_(adc|pix)_repeater_[0-9]+(_[0-9]+)?_driver$} "repeaters"
+  {^(clk_(adc|pix)_repeater_[0-9]+(_[0-9]+)?_driver|eco_clock_repeater_[0-9]+)$} "repeaters"
   {^clk_(adc|pix)_branch_[0-9]+_[0-9]+_driver$} "branch buffers"
   {^clk_(adc|pix)_tap_[0-9]+_driver$} "tap buffers"
   {^clk_(adc|pix)_gate_[0-9]+_driver$} "clock gate feeds"

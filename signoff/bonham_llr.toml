@@ -1,7 +1,7 @@
 include = "signoff/bonham_llr.limits.toml"
 design = "design.json"
 
-# One flat level of 52,044 placed cells (run R23) and eight SRAMs on a 6.3 mm2 die. Below 16
+# One flat level of 51,827 placed cells (run R24) and eight SRAMs on a 6.3 mm2 die. Below 16
 # the equivalence proofs of two mutants (sync separator, interpolator clamp)
 # stop at their time limit and count as survivors.
 patience = 16
