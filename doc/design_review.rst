@@ -8,17 +8,14 @@ or ``interface.rst`` (or the reason for none), and the test or run that covers
 it. Bench runs are named by their plusargs. The status gives the result of the
 last run that covers the item.
 
-The statuses below are those of run R23, ``make signoff`` in a clean clone,
-which was run as the candidate for release 1.2. Synthesis to routing ran at
-commit 82d823d, whose flow inputs equal those of 15f8a7e, and the ECO stage,
-the design's own checks and sign-off at 15f8a7e. R23 placed and routed the
-present RTL, so it judges a new layout. It is not a release. Sign-off gives
-SIGNOFF FAIL, with 27 checks passing and ``electrical`` failing on four pins
-of the scan_clk tree above the 0.5 ns transition limit at ss (DR-11). Of the
+The statuses below are those of run R24, release 1.2: ``make signoff`` at
+commit 80a5b42 in the clone of run R23, whose synthesis, placement, tree and
+routing it keeps, with the ECO stage, the design's own checks and sign-off
+run again. Sign-off gives SIGNOFF PASS with the release bars. Of the
 design's own checks only the clock report's insertion at ss fails (DR-5).
-In R23 every bench run passes on the RTL and on the synthesized and routed
-netlists, and at seeds 1 to 5. An item that R23 does not cover keeps the run
-that last did. The last release is 1.1 (run R22).
+In R24 every bench run passes on the RTL and on the synthesized and routed
+netlists, and at seeds 1 to 5. An item that R24 does not cover keeps the run
+that last did.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +39,7 @@ that last did. The last release is 1.1 (run R22).
      - ``+test=overrun`` (source 1% fast, reader held, several overruns),
        ``+test=sources`` and ``+test=backlog_drain`` (no sync for 192 us,
        then a normal signal)
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-2
      - A 922-word line in a 2,048-word ring could start at any word, so nine
        lines in ten spread over four macros per channel instead of two.
@@ -51,7 +48,7 @@ that last did. The last release is 1.1 (run R22).
        written to both slots.
      - RTL slot assertion in every bench run, exact-output checks of
        ``+test=pal_workload`` and ``+test=ntsc_workload``
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-3
      - The scan leg's enable was synchronized in scan_clk. At shift to capture
        two slow scan_clk edges still reached the adc and pix flops, and at
@@ -65,7 +62,7 @@ that last did. The last release is 1.1 (run R22).
        offsets or more
      - passes at 10 offsets at commit fa895f9, and
        ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
-       run R23's routed layout
+       run R24's routed layout
    * - DR-4
      - After an even number of writes both toggles were 0. An adc reset put
        the shadow back to PAL with nothing to reload while the register read
@@ -78,7 +75,7 @@ that last did. The last release is 1.1 (run R22).
      - ``+test=resets``, ``+test=register_port`` (both toggle parities against a
        reset at each handshake phase, a write and a status read in the first
        cycle after each reset)
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-5
      - With clock pins anywhere and no trunk plan, the farthest clk_adc sinks
        were 2.85 mm away, and insertion was 3.46 ns at ss before extraction and
@@ -89,10 +86,10 @@ that last did. The last release is 1.1 (run R22).
        Estimate 2.83 ns for clk_adc and 3.08 ns for clk_pix at ss.
      - trial tree after placement, then the project's clock script after the
        tree and after routing at both corners
-     - open: routed (run R23) at ss in func and capture, clk_adc 4.16 to
-       4.68 ns and clk_pix 4.72 to 5.19 ns. Skew is 0.520 and 0.473 ns,
-       within 0.6 ns in every mode, and the fast corner meets both (1.57 to
-       1.77 ns and 1.76 to 1.96 ns). A fourth attempt, with NAND controller
+     - open: routed (run R24) at ss in func and capture, clk_adc 3.97 to
+       4.47 ns and clk_pix 4.51 to 4.97 ns. Skew is 0.494 and 0.459 ns,
+       within 0.6 ns in every mode, and the fast corner meets both (1.49 to
+       1.70 ns and 1.68 to 1.88 ns). A fourth attempt, with NAND controller
        legs after trials T15 to T19 (``runs/t15_clock_trials.rst``), met the
        limit on run R21's routed tree before the ECO stage's balance step,
        whose reroute of 109 nets failed, so it did not land
@@ -106,7 +103,7 @@ that last did. The last release is 1.1 (run R22).
      - The descriptor carries the standard and the mode latched at the line's
        own edge, and the reader takes them only from there.
      - ``+test=standard_change``
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-7
      - A clk_pix register loaded only at a line start. With no video, a second
        write to it either hung the port or changed data under a pending load.
@@ -116,7 +113,7 @@ that last did. The last release is 1.1 (run R22).
        once when the domain is idle.
      - ``+test=register_port``, repeated writes with and without video, value
        and first line checked
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-8
      - The master drops ``cfg_req`` one edge after ``cfg_ack``, so the block
        sampled the old request again and its acknowledge was taken for the
@@ -126,7 +123,7 @@ that last did. The last release is 1.1 (run R22).
        ``interface.rst`` states.
      - ``+test=register_port``, back-to-back accesses, a write right after a
        status read, a read right after a write to one address
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-9
      - Logically exclusive clock groups between clk_adc and clk_pix in capture
        removed the bound from every crossing, and sign-off's ``constrained``
@@ -139,7 +136,7 @@ that last did. The last release is 1.1 (run R22).
        ``exceptions`` clean
      - ``constrained``, ``exceptions`` and ``crossings`` pass in all modes on
        the routed layout, with a reason for each of the 57 exceptions
-       (run R23)
+       (run R24)
    * - DR-10
      - A 70 um read channel has 82 usable met3 tracks against the 126 to 134
        planned nets, and the middle write channel 58 against about 75.
@@ -150,8 +147,9 @@ that last did. The last release is 1.1 (run R22).
        channel and mouth (worst 81%) and soft blockages over the channels.
      - global-route congestion per channel at the first placement trial, with
        the map committed
-     - passes: global routing in run R23 ends with no overflow on any
-       layer, and routing ends with no violation. R16's branch distribution
+     - passes: global routing in run R23, whose routing R24 keeps, ends
+       with no overflow on any layer, and R24's routing ends with no
+       violation. R16's branch distribution
        first removed the overflow (R12: 514 tracks over, R15: 748). The
        vertical channel is 120 um wide.
    * - DR-11
@@ -164,18 +162,17 @@ that last did. The last release is 1.1 (run R22).
        pins with the reason, ``wmask0`` tied high.
      - sign-off's electrical check after routing
      - the 144 macro pins are held to the SDC's limit and meet it in every
-       mode and corner (run R23). ``electrical`` fails at ss in every mode
-       on four pins of the scan_clk tree, none of them a macro pin (worst
-       0.635 ns against 0.5 ns, the clk_adc controller's scan-leg gate)
+       mode and corner (run R24), and ``electrical`` passes in every mode
+       and corner
    * - DR-12
      - Once skew and clock OCV count, a clk_adc stage at ss has about 8.75 ns
        before wire, so seven full-adder levels (8.6 ns) left 0.15 ns.
      - medium
      - Six full-adder levels budgeted per clk_adc stage.
      - placed timing at ss with scan flops, clock gates, OCV and uncertainty
-     - routed setup met at ss in func and capture (run R23). The worst
-       clk_adc path, in the burst tracker, has +0.930 ns and is the
-       design's worst. clk_pix's worst has +3.134 ns.
+     - routed setup met at ss in func and capture (run R24). The worst
+       clk_adc path, in the burst tracker, has +0.920 ns and is the worst
+       of func and capture. clk_pix's worst has +3.16 ns.
    * - DR-13
      - The throughput figure counted only lines whose successor was queued when
        they began, which needs a full line of backlog that a two-slot buffer
@@ -185,7 +182,7 @@ that last did. The last release is 1.1 (run R22).
        beat, and a workload that holds the reader for a line to create them.
      - ``+test=pal_workload`` and ``+test=ntsc_workload`` print the figures, and
        sign-off's ``goals`` check reads them
-     - passes, 3,456 and 3,432 (run R23)
+     - passes, 3,456 and 3,432 (run R24)
    * - DR-14
      - The limits file allows 70,000 cells, twice the planned 35,000.
      - low
@@ -193,7 +190,7 @@ that last did. The last release is 1.1 (run R22).
        synthesis settings alone move the count by about half. The placed-cell
        count against 35,000 is tracked, with ``TAPS`` as its parameter.
      - placed-cell count in each run record
-     - 52,044 placed in run R23 (R12: 52,274). The plan's size is corrected
+     - 51,827 placed in run R24 (R12: 52,274). The plan's size is corrected
        from R12 (``plan.rst``, "Size").
 
 Further cases
@@ -231,7 +228,7 @@ A second reading of the plan found four more faults.
        start), ``make sync-skew`` (those three runs with synchronizers whose
        first stage may resolve one edge late), ``tests/reset_x``, sign-off's
        crossings check
-     - passes in run R23 (the three bench runs on the RTL and both netlists,
+     - passes in run R24 (the three bench runs on the RTL and both netlists,
        and ``crossings`` in every mode). ``tests/reset_x`` passes at commit
        15f8a7e. ``make sync-skew`` at 15f8a7e passes register_port and
        reset_sweep at seeds 1 to 8, and its resets run fails at seed 3 on a
@@ -244,7 +241,7 @@ A second reading of the plan found four more faults.
      - The writer rewinds its local count to the dropped line's start. Counts
        stay contiguous, and only the release count crosses.
      - ``+test=overrun``, ``+test=blanking_drop``, ``+test=ratio_sweep``
-     - passes (bench, run R23)
+     - passes (bench, run R24)
    * - DR-17
      - A source 50 ppm fast fills the one-line backlog after about 20,000 lines
        (1.3 s). The overrun rule then drops whichever line is being written,
@@ -254,7 +251,7 @@ A second reading of the plan found four more faults.
        vertical-interval line is dropped on purpose and counted in
        BLANKING_DROP_COUNT. The overrun rule stays as the fallback.
      - ``+test=blanking_drop``
-     - passes (bench, run R23), with one line of 16 dropped
+     - passes (bench, run R24), with one line of 16 dropped
    * - DR-18
      - The scan leg had no interlock with the functional leg. Raising
        ``scan_mode`` and ``scan_en`` while the functional clock ran could open
@@ -267,7 +264,7 @@ A second reading of the plan found four more faults.
      - ``tests/controller``
      - passes at 10 offsets at commit fa895f9, and
        ``tests/controller_routed`` passes 20 of 20 runs at ss and at ff on
-       run R23's routed layout
+       run R24's routed layout
 
 The analysis of the surviving mutants after RTL freeze found one more.
 
@@ -297,7 +294,7 @@ The analysis of the surviving mutants after RTL freeze found one more.
        until the flag sets and drains in the gap before lock, ADC_STATUS is
        read after the next push, and the vertical interval that follows must
        lose no line
-     - passes (bench, run R23). The frozen RTL fails it, with ADC_STATUS
+     - passes (bench, run R24). The frozen RTL fails it, with ADC_STATUS
        0x0004 after the drain and the first line of the vertical interval
        dropped
 
@@ -313,7 +310,7 @@ Weaknesses of the bench
 Runs of the bench at seeds 1 to 5 (``make bench-seeds``) found three faults in
 the bench itself, with the RTL behaving as ``interface.rst`` describes. All
 three are fixed in the bench, and every run now passes at seeds 1 to 5 and at
-the default seed that sign-off uses (run R23, 60 of 60 at seeds 1 to 5).
+the default seed that sign-off uses (run R24, 60 of 60 at seeds 1 to 5).
 
 - ``+test=register_port +seed=3``: the latency check took the time one
   clk_cfg cycle after the acknowledge and compared it with the bound for the
@@ -356,15 +353,18 @@ Some limits remain:
   expects the rise to be ignored, which holds only while it reaches the
   controller inside the pair (``plan.rst``, "Clock controllers").
 
-In run R23, sign-off's mutant check (patience 16) caught 27 of 30 mutants
-and 16 of 20 control mutants, and proved four and two others equivalent
-(sign-off's ``mutants.csv``). The equivalence proofs of mutants 0
-(``divide_steps`` not reset) and 12 (``total[24]`` of the clamp stuck at 0)
-complete with patience 16. With patience 4 both stopped at their time limit
-in earlier runs. R22's draw held mutant 111 (the clear condition of the
-backlog flag stuck at 0), which ``+test=backlog_drain`` caught. R23 leaves
-three survivors and four control survivors, and no new test was written for
-them.
+In the release run of R24, sign-off's mutant check (patience 16) caught 27
+of 30 mutants and 15 of 20 control mutants, and proved four and one others
+equivalent (sign-off's ``mutants.csv``). Mutant 95 (``stream_valid``
+inverted as the load condition of the line writer's ``delayed_chroma``)
+counts as a survivor there because its equivalence proof stopped at its
+time limit. In R24's run in the clone, beside another flow run, that proof
+completed and the proof of mutant 12 (``total[24]`` of the clamp stuck at 0)
+stopped instead, which gave 26 of 30 and 16 of 20. The proofs of mutants 0,
+12 and 95 therefore sit near the time limit at patience 16. R22's draw held
+mutant 111 (the clear condition of the backlog flag stuck at 0), which
+``+test=backlog_drain`` caught. R24 leaves three survivors and four control
+survivors beside mutant 95, and no new test was written for them.
 
 The three survivors were analysed on earlier RTL. ``rtl/horizontal_pll.sv``
 and ``rtl/reset_sync.sv`` are unchanged since, so the analyses of mutants 5

@@ -10,20 +10,16 @@ bonham-llr interface, and the function, floorplan and clocking in the
 bonham-llr plan. These notes give what the top must provide and what it can
 expect at the boundary.
 
-These notes describe run R23, a ``make signoff`` in a clean clone, which was
-run as the candidate for release 1.2. Synthesis, placement, the clock tree
-and routing ran at commit 82d823d, whose flow inputs equal those of 15f8a7e.
-The ECO stage, the hand-off views, the project's own reports and sign-off
-ran at commit 15f8a7e. R23 placed and routed the block from the present RTL,
-so its layout is its own. Every figure below is from R23 unless the text
-names another run.
+These notes describe run R24, release 1.2. It is ``make signoff`` at commit
+80a5b42 in the clone of run R23, whose flow inputs up to routing equal those
+of R23 (commit 82d823d), so synthesis, placement, the clock tree and routing
+are R23's. The ECO stage, the hand-off views, the project's own reports and
+sign-off ran at 80a5b42 on the present RTL. Every figure below is from R24
+unless the text names another run.
 
-R23 is not a release. Sign-off gives SIGNOFF FAIL: 27 checks pass and
-``electrical`` fails, because four pins of the scan_clk tree exceed the
-0.5 ns transition limit at ss in every mode. The project's clock report also
-misses the 3.5 ns insertion limit at ss in both functional domains. The last
-release is 1.1 (run R22), whose RTL predates the present register file. The
-failures and the other open items are listed at the end.
+Sign-off gives SIGNOFF PASS with the release bars. The project's clock
+report misses the 3.5 ns insertion limit at ss in both functional domains,
+and the other open items are listed at the end.
 
 Pins
 ----
@@ -32,7 +28,7 @@ Signal pins are shapes 1.2 um deep from the die edge and 0.3 um wide, at a
 pitch of 10.88 um on met3 and 9.2 um on met2. ``flow/pins.tcl`` places them
 from the frozen outline, so they move only with it. The south edge has no
 pins. The positions below were measured on run R9. The pin script has not
-changed since, and R23's floorplan check finds every port on its edge, layer
+changed since, and R24's floorplan check finds every port on its edge, layer
 and span, with ``clk_adc`` and ``clk_pix`` 0.34 um from mid-height.
 
 .. list-table::
@@ -79,11 +75,11 @@ The south-west corner of the die is kept free for the ADC trim fuse bank. It
 is a square of one fifth of the die height, from (0, 0) to
 (396.58, 396.58) um. The block has no rows, no cells and no met1 to met3
 shapes there (a hard placement blockage and routing obstructions on met1,
-met2 and met3). Only met4 and met5 may cross it. In run R23 the floorplan
+met2 and met3). Only met4 and met5 may cross it. In run R24 the floorplan
 check finds no row, cell or met1 to met3 grid shape in the square, and the
 hand-off read-back finds no met1 to met3 shape in the GDS there. That the
 shapes over the square are only the power grid's met4 and met5 straps was
-measured on run R9 and not on R23.
+measured on run R9 and not on R24.
 
 The abstract leaves met1 to met3 open over the square for the fuse bank and
 its wiring. The fuse bank's own shapes must stay below met4.
@@ -112,7 +108,7 @@ straps themselves.
      - 72 straps, 1.6 um wide, one every 27.2 um, centred at y = 24.48 to
        1,955.68 um, each from x = 10.12 to 3,162.50 um
 
-The strap positions were not measured again on R23. Its abstract read-back
+The strap positions were not measured again on R24. Its abstract read-back
 finds 72 shapes of each net on met5, as above. The top connects to the
 straps on met5, since the abstract obstructs met4 over the whole outline.
 We planned for a top that feeds them at least at both ends, on the west and
@@ -134,15 +130,15 @@ top should count.
    * - case
      - drop per rail
      - source
-   * - every met5 pin fed, 145 mW
+   * - every met5 pin fed, 142 mW
      - ``VPWR`` 0.79 mV (0.044%), ``VGND`` 0.89 mV (0.049%)
-     - sign-off ``ir``, run R23
+     - sign-off ``ir``, run R24
    * - fed at the west and east ends, 78 mW
      - 11.8 mV at the worst point
      - bonham-llr plan, "Power grid and IR drop"
-   * - fed at the west and east ends, 145 mW
+   * - fed at the west and east ends, 142 mW
      - about 22 mV
-     - the plan's estimate scaled by the current of run R23, not run
+     - the plan's estimate scaled by the current of run R24, not run
 
 We therefore ask the top to reserve 22 mV of each rail's 54 mV for the block,
 which leaves 32 mV for the top's grid up to the strap ends. The share rests on
@@ -151,10 +147,12 @@ the power estimate below, whose SRAM part is itself an estimate.
 Power
 -----
 
-Sign-off's ``power`` check on run R23 ran the sustained PAL workload
+Sign-off's ``power`` check on run R24 ran the sustained PAL workload
 (``test=pal_workload,case=pal_long``, 1.217 ms) in func mode at
-tt_025C_1v80, with activity from a simulation without cell delays. Glitch
-power is therefore left out.
+tt_025C_1v80, with activity from a simulation without cell delays, and gives
+142.0 mW. Glitch power is therefore left out. The split below is that of run
+R23 (145.1 mW), whose cells differ from R24's by the 224 clock buffers that
+R24's ECO stage took out and its 8 repeaters. It was not split again.
 
 ====================  ==============
 group                 run R23 (mW)
@@ -219,7 +217,7 @@ Insertion for chip-level balancing
 The table gives the clock arrival at the block's sinks, from its clock pin
 through the controller, with the extracted parasitics of each corner (ss at
 1.60 V and 100 C with maximum RC, ff at 1.95 V and -40 C with minimum RC).
-The figures come from ``make clock-report`` on run R23, as ``make signoff``
+The figures come from ``make clock-report`` on run R24, as ``make signoff``
 runs it.
 
 .. list-table::
@@ -229,64 +227,64 @@ runs it.
    * - clock and sinks
      - mode
      - corner
-     - run R23 (ns)
+     - run R24 (ns)
    * - clk_adc, 3,812 sinks with 8 macro pins
      - func, capture
      - ss
-     - 4.161 to 4.680, skew 0.520
+     - 3.973 to 4.467, skew 0.494
    * - clk_adc
      - func, capture
      - ff
-     - 1.572 to 1.770, skew 0.198
+     - 1.494 to 1.703, skew 0.209
    * - clk_pix, 1,899 sinks with 8 macro pins
      - func, capture
      - ss
-     - 4.718 to 5.190, skew 0.473
+     - 4.511 to 4.971, skew 0.459
    * - clk_pix
      - func, capture
      - ff
-     - 1.759 to 1.955, skew 0.196
+     - 1.682 to 1.877, skew 0.195
    * - clk_cfg, 84 sinks
      - func
      - ss
-     - 2.936 to 2.956, skew 0.020
+     - 2.933 to 2.953, skew 0.020
    * - clk_cfg
      - func
      - ff
-     - 1.114 to 1.123, skew 0.009
+     - 1.113 to 1.122, skew 0.009
    * - scan_clk, 5,795 sinks with 16 macro pins
      - shift
      - ss
-     - 5.201 to 6.984, skew 1.783
+     - 6.012 to 7.688, skew 1.676
    * - scan_clk
      - shift
      - ff
-     - 1.955 to 2.638, skew 0.683
+     - 2.277 to 2.913, skew 0.636
    * - scan_clk, cfg domain
      - capture
      - ss / ff
-     - 5.201 to 5.221 / 1.955 to 1.965
+     - 6.012 to 6.033 / 2.277 to 2.286
 
 The limits are 3.5 ns of insertion for clk_adc and clk_pix and 0.6 ns of
 skew within each domain in every mode. At ss both functional clocks miss the
-insertion limit in run R23 and meet the skew limit. At ff they meet both. In
-shift each domain keeps the skew of its functional tree (0.520 ns for
-clk_adc's and 0.473 ns for clk_pix's at ss), so shift meets the skew limit
+insertion limit in run R24 and meet the skew limit. At ff they meet both. In
+shift each domain keeps the skew of its functional tree (0.494 ns for
+clk_adc's and 0.459 ns for clk_pix's at ss), so shift meets the skew limit
 too. The clock report sets no limit across domains, where scan_clk spreads
-over 1.783 ns at ss and 0.683 ns at ff. Twelve sinks of each controller (its
+over 1.676 ns at ss and 0.636 ns at ff. Twelve sinks of each controller (its
 own registers and its reset synchronizer) hang on the port buffer ahead of
 the controller, at 0.314 to 0.324 ns (ss) and 0.122 to 0.126 ns (ff).
 
 Port budgets count from the mean clock arrival at the block's port registers.
-Sign-off's ``clocks`` check gives these arrivals for run R23.
+Sign-off's ``clocks`` check gives these arrivals for run R24.
 
 =========================  ================  ==========  ==========  ==========
 clock (mode)               port registers    ss (ns)     tt (ns)     ff (ns)
 =========================  ================  ==========  ==========  ==========
-clk_adc (func, capture)    20                4.149       2.327       1.567
-clk_pix (func, capture)    40                4.732       2.642       1.775
-clk_cfg (func)             52                2.803       1.599       1.065
-scan_clk (shift)           5,771             6.136       3.469       2.308
+clk_adc (func, capture)    20                3.975       2.231       1.503
+clk_pix (func, capture)    40                4.535       2.532       1.701
+clk_cfg (func)             52                2.800       1.597       1.064
+scan_clk (shift)           5,771             6.759       3.831       2.557
 =========================  ================  ==========  ==========  ==========
 
 In shift every scan flop is a port register, because ``scan_en`` is timed
@@ -330,8 +328,8 @@ The flow stitches eight chains by location after placement. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, with a ``dlxtn`` lockup latch wherever
 it passes from one domain to the next. The controllers' registers and the
 reset synchronizers are not scanned. The chains below are those of run
-R23, from the flow's chain report. The scan shift simulation traces all
-eight on R23's final database and finds each chain's length at ``scan_out``
+R24, from the flow's chain report. The scan shift simulation traces all
+eight on R24's final database and finds each chain's length at ``scan_out``
 as in the report.
 
 =====  ======  =================  ==============
@@ -387,7 +385,7 @@ of the bonham-llr plan ("Test-program rules") and runs in this order.
 
 Through a capture pattern the register port stays idle and every reset
 stays high, and they change only between patterns. The controller
-simulations (RTL, and the routed cells at ss and ff on run R23) run the mode
+simulations (RTL, and the routed cells at ss and ff on run R24) run the mode
 changes, shifts and triggers of this program at several phase offsets, with
 each trigger high for 60 ns and 150 ns between a trigger's fall and the next
 step, with scan_clk both running and stopped.
@@ -397,15 +395,15 @@ Scan port timing
 
 In shift, ``scan_in`` has an input delay of 0 ns (min) to 16.0 ns (max) and
 ``scan_out`` an output delay of 0 ns to 16.0 ns, both on scan_clk and
-counted from the mean scan_clk arrival at the port registers (6.136 ns at
-ss in run R23, see above). In func and capture the tester ignores chain data,
+counted from the mean scan_clk arrival at the port registers (6.759 ns at
+ss in run R24, see above). In func and capture the tester ignores chain data,
 so both are bounded by a 40 ns maximum delay with no hold check.
 ``scan_out`` is the only output not driven straight from a flip-flop.
 
 ``scan_en`` reaches the ``SCE`` pins of 5,771 scan flops and six functional
 clock gates, the scan-leg gate enables of both controllers and their two
 scan-closed synchronizers, 5,781 pins in all. ``make scan-enable-report``
-in run R23, with the shift SDC and the hand-off parasitics, gives the slack
+in run R24, with the shift SDC and the hand-off parasitics, gives the slack
 below.
 
 .. list-table::
@@ -416,12 +414,12 @@ below.
      - least setup slack (ns)
      - least hold slack (ns)
    * - ss
-     - +1.137 (clk_adc scan-closed synchronizer), +1.699 (clk_adc scan-leg
-       gate), +4.930 (``SCE``)
-     - +20.186 (``SCE``)
+     - +0.478 (clk_adc scan-closed synchronizer), +1.855 (clk_adc scan-leg
+       gate), +4.805 (``SCE``)
+     - +20.177 (``SCE``)
    * - ff
-     - +11.590 (clk_adc scan-leg gate)
-     - +20.036 (``SCE``)
+     - +11.655 (clk_adc scan-leg gate)
+     - +20.050 (``SCE``)
 
 Port budgets
 ------------
@@ -497,7 +495,7 @@ Hand-off views
 existing run into ``build/flow/handoff/`` and reads each one back. It never
 starts a flow stage. ``RESULTS`` (or ``FINAL_ODB`` and ``FINAL_GDS``) and
 ``HANDOFF`` point it at another run and folder. ``make signoff`` runs it after
-the GDS. In run R23 it wrote every view below and read each one back, and
+the GDS. In run R24 it wrote every view below and read each one back, and
 every read-back log ends without a failure.
 
 .. list-table::
@@ -545,10 +543,10 @@ The integrator should note the following.
   arrivals above or from the timing models.
 - The timing models are made in func mode only. Shift and capture at the top
   need the netlist, the SPEF and the mode SDCs.
-- The abstract of run R23 carries obstructions on met1 to met4 only, none
+- The abstract of run R24 carries obstructions on met1 to met4 only, none
   of them on met1 to met3 in the keep-out (read-back in ``make signoff``).
   That met1 to met3 are obstructed over the rest of the outline and met4
-  over the whole of it was measured on run R9's abstract and not on R23.
+  over the whole of it was measured on run R9's abstract and not on R24.
   li1 and met5 carry no obstruction. The top must keep its own li1 out of
   the outline. met5 holds only the supply straps.
 - Only the ss and ff corners are handed off. Sign-off also times tt.
@@ -556,43 +554,28 @@ The integrator should note the following.
 Open items
 ----------
 
-Each item is a figure of run R23 unless stated.
+Each item is a figure of run R24 unless stated.
 
-- The block is not signed off. Sign-off fails on ``electrical`` alone. At ss,
-  in func, shift and capture, four pins of the scan_clk tree exceed the
-  0.5 ns transition limit of ``common.sdc``:
-
-  ============================================  ===============
-  pin                                           transition (ns)
-  ============================================  ===============
-  ``u_clock_controller_adc/u_gate_scan`` CLK    0.635
-  ``u_clock_mux_cfg`` A1                        0.629
-  ``clkbuf_1_0_0_scan_clk`` X                   0.571
-  ``clkbuf_0_scan_clk`` A                       0.509
-  ============================================  ===============
-
-  The ECO stage's ss steps report four slew misses and resize no driver
-  for them. Every other pin meets its limit, the 144 listed SRAM pins
-  included, and tt and ff have no miss.
-- ``make signoff`` also ends with an error because the project's clock
-  report misses the insertion limit at ss. The project's other checks pass:
-  the scan-enable report, the floorplan check, the scan shift simulation,
-  the controller simulation on the routed cells (20 of 20 runs at ss and at
-  ff), and the bench at five seeds (60 of 60 runs). Setup and hold meet in
-  every mode and corner, with the least setup slack +0.930 ns (func and
-  capture, ss) and the least hold slack +0.078 ns (ff).
+- ``make signoff`` ends with an error because the project's clock report
+  misses the insertion limit at ss. The project's other checks pass: the
+  scan-enable report, the floorplan check, the scan shift simulation, the
+  controller simulation on the routed cells (20 of 20 runs at ss and at ff),
+  and the bench at five seeds (60 of 60 runs). Setup and hold meet in every
+  mode and corner, with the least setup slack +0.476 ns (``scan_en`` in
+  shift, ss), +0.920 ns in func and capture, and the least hold slack
+  +0.064 ns (ff).
 - Clock insertion at ss misses 3.5 ns in func and capture. clk_adc reaches
-  4.680 ns and clk_pix 5.190 ns. Skew meets 0.6 ns in every domain and mode
-  (0.520 ns and 0.473 ns at ss), and the fast corner meets both limits
-  (1.770 ns and 1.955 ns). The distributions of runs R12, R15 and R16 and
+  4.467 ns and clk_pix 4.971 ns. Skew meets 0.6 ns in every domain and mode
+  (0.494 ns and 0.459 ns at ss), and the fast corner meets both limits
+  (1.703 ns and 1.877 ns). The distributions of runs R12, R15 and R16 and
   trials T1 to T14 all missed the insertion limit.
-- The block places 52,044 cells against the 35,000 first planned. The
-  plan's "Size" section derives 52,000 from R12's cell classes.
+- The block places 51,827 cells against the 35,000 first planned, within
+  the 52,000 that the plan's "Size" section derives from R12's cell classes.
 - Power, the IR drop and every SRAM timing figure rest on the macros'
   typical-only views and are estimates.
 - The ``scan_en`` tree is slow. On R18's layout its farthest pins, in the
   clk_adc controller, were 11.3 ns of buffers from the port at ss, and that
-  delay was not measured on R23. The test program may therefore change
+  delay was not measured on R24. The test program may therefore change
   ``scan_en`` only in a 1 ns window after scan_clk falls (bonham-llr plan,
-  "Test-program rules"). That window leaves +1.137 ns of setup slack at ss
+  "Test-program rules"). That window leaves +0.478 ns of setup slack at ss
   (see "Scan port timing").

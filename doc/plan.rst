@@ -1022,8 +1022,8 @@ wire length inside timing-driven placement, which the flow keeps. Run R10 droppe
 the tree, but that run also moved registers and did not route, so the
 saving is not measured on a routed layout. The outline was frozen from
 run P3's placed cell area (435,350 um2) and holds R12's 512,151 um2 at 46%.
-Run R23 places 52,044 cells with 523,747 um2 of cell area, 44 cells over
-the planned 52,000. Its classes were not counted again.
+Run R24 places 51,827 cells with 518,350 um2 of cell area, within the
+planned 52,000 (``runs/r24_signoff.rst``).
 
 Clock distribution
 ------------------
@@ -1101,7 +1101,9 @@ same cells:
   wires of up to 820 um and 0.84 ns of slew at ss in run R12;
 - a ``clkbuf_16`` tap buffer in the middle of each tap of at most 100 sinks
   and 300 um;
-- the tree builder's root and leaf buffers.
+- the tree builder's levels below its root. The builder puts a root buffer
+  beside each tap buffer, which drives nothing else, and the ECO stage takes
+  it out, so the tap buffer drives the first level.
 
 Clock gates hang on the trunk's end through a buffer of their own, since the
 tree builder gives a gated net one level more than a tap. A balancing step
@@ -1189,6 +1191,12 @@ clk_pix. The skew at ss fell from 0.755 to 0.487 ns in clk_adc and from
 layout byte for byte, so these are its figures too
 (``runs/r22_signoff.rst``).
 
+Before the balance, the ECO stage's clock step takes out the tree builder's
+root buffer beside each of the 224 taps, which saves one ``clkbuf_16`` stage
+of 0.22 to 0.24 ns at ss on every tap. On R23's routed database (run R24) the
+latest sinks then came at 4.47 ns (clk_adc) and 4.97 ns (clk_pix), with skew
+of 0.494 and 0.459 ns after one more delay cell (``runs/r24_signoff.rst``).
+
 Stage budget
 ~~~~~~~~~~~~
 
@@ -1232,6 +1240,13 @@ reached 0.63 ns of slew at its far end, where the budget gave the wire's own
 RC 0.02 ns, and clk_pix's skew was 0.74 ns. The ECO stage's balance step
 could not route the 61 delay cells that it needed, so the design keeps R18's
 distribution.
+
+scan_clk's own tree is the tree builder's, from a ``clkbuf_16`` beside its
+pin to the two scan clock gates and the cfg clock mux. The builder places its
+root and first level in the middle of the die, so the ECO stage's clock step
+puts ``clkbuf_16`` repeaters every 600 um on any clock net with a load over
+0.45 ns of slew at ss. On R24 that was eight repeaters on three scan_clk
+nets, whose pins had reached 0.63 ns against the 0.5 ns limit.
 
 In shift every domain runs on ``scan_clk``. The clk_cfg tree is about 2 ns
 shorter than the trees behind the controllers, so delay cells after the cfg

@@ -311,6 +311,18 @@ out. Area is the standard-cell area without macros.
      - 0 router, 0 DRC markers, 0 antenna nets; 4 slew pins on scan_clk at ss
      - 52,044 placed
      - 523,747
+   * - R24
+     - 80a5b42 for the ECO stage and sign-off, on R23's routed database, in
+       R23's clone
+     - ECO (clock step rerouted in a fresh session), full sign-off, release
+       1.2
+     - +0.920 (setup, ss, func and capture); +0.476 (shift, scan_en)
+     - 0
+     - meets in every mode (+0.064 at ff)
+     - none
+     - 0 router, 0 DRC markers, 0 antenna nets, 0 electrical pins
+     - 51,827 placed
+     - 518,350
 
 The trial E1 (``e1_eco_trial.rst``) repaired hold on R6's routed database
 and could not route the result. Run E2 (``e2_eco_stage.rst``) is the scripted
@@ -329,11 +341,13 @@ R20 and R21 and trial P4 (``r21_route.rst``) built the NAND controller on the
 branch ``insertion-attempt-4``. R22 (``r22_signoff.rst``) is release 1.1. R23
 (``r23_signoff.rst``) builds the register port of this tree on a new layout
 and is not signed off: sign-off's ``electrical`` check fails on the scan_clk
-tree at ss.
+tree at ss. R24 (``r24_signoff.rst``) is release 1.2: the ECO stage takes out
+the tree builder's root buffer beside every tap and repeats scan_clk's long
+wires, on R23's routed database.
 
 Records: ``s1_synthesis.rst``, ``p2_placement.rst``, ``p3_placement.rst``,
 ``r3_global_route.rst``, ``r4_global_route.rst``, ``r5_route.rst``,
 ``r6_signoff.rst``, ``r7_route.rst``, ``r8_route.rst``, ``r9_signoff.rst``,
 ``r10_global_route.rst``, ``r11_route.rst``, ``r12_signoff.rst``, ``r13_route.rst``,
 ``r14_global_route.rst``, ``r15_signoff.rst``, ``r16_signoff.rst``, ``r18_signoff.rst``,
-``r21_route.rst``, ``r22_signoff.rst``, ``r23_signoff.rst``, ``t1_clock_trials.rst``, ``t15_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.
+``r21_route.rst``, ``r22_signoff.rst``, ``r23_signoff.rst``, ``r24_signoff.rst``, ``t1_clock_trials.rst``, ``t15_clock_trials.rst``, ``e1_eco_trial.rst``, ``e2_eco_stage.rst``, ``e3_eco_antenna.rst``.

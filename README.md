@@ -2,55 +2,51 @@
 
 bonham-llr is the line-locked video resampler of an automotive composite-video decoder. It takes two free-running 10-bit AFE channels at 86.4 MS/s, halves their rate, stores each line in SRAM, times the line's sync edges and colour burst, and resamples every line to exactly 1,728 (PAL) or 1,716 (NTSC) luma and chroma samples for the comb filter and chroma demodulator. It is one flat sky130hd block with eight 512 x 32 SRAM macros and four asynchronous clocks (clk_adc 86.4 MHz, clk_pix 54 MHz, clk_cfg 27 MHz, scan_clk 25 MHz), timed in three modes (func, shift, capture).
 
-![Routed layout, run R23](runs/r23_routed.png)
+![Routed layout, run R24](runs/r24_routed.png)
 
 ## Targets and results
 
-Figures are those of run R23: `make signoff` in a clone, synthesis to routing at commit 82d823d and the ECO stage, hand-off views, own checks and sign-off at 15f8a7e, whose flow inputs up to routing are the same (`runs/r23_signoff.rst`), unless a row names another run. R23 has the register port of this tree and a new layout. It is not signed off: sign-off's `electrical` check fails on four pins of the scan_clk tree at ss.
+Figures are those of run R24, release 1.2 (`runs/r24_signoff.rst`), unless a row names another run. R24 is `make signoff` at commit 80a5b42. Its flow inputs up to routing equal those of commit 82d823d, so it keeps run R23's synthesis, placement, tree and routing, and runs the ECO stage, the hand-off views, the own checks and sign-off again.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R23 |
-| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R23 |
+| PAL line, clk_pix cycles between queued lines | 3,456 at most | 3,456 | bench `+test=pal_workload`, run R24 |
+| NTSC line, clk_pix cycles between queued lines | 3,432 at most | 3,432 | bench `+test=ntsc_workload`, run R24 |
 | read address to output port | 11 clk_pix cycles at most | 10 (RTL assertion) | bench, every run |
-| line and branch coverage | 90% each | 99.2% / 98.6% | sign-off `coverage`, run R23 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | sign-off `mutants`, patience 16, run R23 |
-| setup slack, func and capture, ss / tt / ff | no negative slack | +0.930 / +5.21 / +5.31 ns | sign-off `slack`, run R23 |
-| hold slack, every mode, ss / tt / ff | no negative slack | +0.371 / +0.171 / +0.078 ns | sign-off `slack`, run R23 |
-| setup slack, shift, ss / tt / ff | no negative slack | +1.135 / +8.31 / +9.42 ns (scan_en at ss) | sign-off `slack`, run R23 |
-| scan_en to its 5,781 pins, shift | test-program window of 1 ns after scan_clk falls | setup +1.137 ns at ss, hold +20.036 ns at ff | `make scan-enable-report`, run R23 |
+| line and branch coverage | 90% each | 99.2% / 98.6% | sign-off `coverage`, run R24 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 15 of 20 | sign-off `mutants`, patience 16, run R24 (release run) |
+| setup slack, func and capture, ss / tt / ff | no negative slack | +0.920 / +5.19 / +5.30 ns | sign-off `slack`, run R24 |
+| hold slack, every mode, ss / tt / ff | no negative slack | +0.398 / +0.186 / +0.064 ns | sign-off `slack`, run R24 |
+| setup slack, shift, ss / tt / ff | no negative slack | +0.476 / +8.35 / +9.53 ns (scan_en at ss) | sign-off `slack`, run R24 |
+| scan_en to its 5,781 pins, shift | test-program window of 1 ns after scan_clk falls | setup +0.478 ns at ss, hold +20.050 ns at ff | `make scan-enable-report`, run R24 |
 | starting utilization, aspect | 45%, 1.6:1 | 44.9%, die 3,172.62 x 1,982.88 um (frozen) | run P3, d200853 |
-| placed instances | about 35,000 | 52,044 (open) | sign-off `placement`, run R23 |
-| scan chains | 8, within 10% | 8, 721 to 722 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R23 |
-| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.68 / 5.19 ns (open); R21 before its ECO stage 3.28 / 3.36 ns, not signed off | `make clock-report`, runs R23 and R21 |
-| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.520 / 0.473 / 0.020 ns | `make clock-report`, run R23 |
-| clock insertion and skew at ff | as above | 1.77 / 1.96 ns, skew 0.198 / 0.196 ns | `make clock-report`, run R23 |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 pins of the scan_clk tree over 0.5 ns at ss, worst 0.635 ns (open); none at tt and ff | sign-off `electrical`, run R23 |
-| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R23 |
-| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R23 |
-| detailed router violations | none | 0 | sign-off `routing`, run R23 |
-| global route overflow | none | none | run R23 |
-| antennas | clean | 0 nets | sign-off `antenna`, run R23 |
-| power, PAL workload at tt | estimate | 145 mW | sign-off `power`, run R23 |
+| placed instances | about 35,000 | 51,827 (open; the plan's corrected figure is 52,000) | sign-off `placement`, run R24 |
+| scan chains | 8, within 10% | 8, 721 to 722 flops, shift simulation passes on the routed netlist | `make scan-shift`, run R24 |
+| clock insertion at ss, clk_adc / clk_pix | 3.5 ns at most | 4.47 / 4.97 ns (open); R21 before its ECO stage 3.28 / 3.36 ns, not signed off | `make clock-report`, runs R24 and R21 |
+| clock skew at ss, clk_adc / clk_pix / clk_cfg | 0.6 ns at most | 0.494 / 0.459 / 0.020 ns | `make clock-report`, run R24 |
+| clock insertion and skew at ff | as above | 1.70 / 1.88 ns, skew 0.209 / 0.195 ns | `make clock-report`, run R24 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 0.370 ns at ss | sign-off `electrical`, run R24 |
+| static IR drop per rail | 3% | 0.049% (0.89 mV), all met5 pins fed | sign-off `ir`, run R24 |
+| DRC, LVS | clean | 0 markers, LVS clean, with the SRAMs as black boxes | sign-off `drc`, `lvs`, run R24 |
+| detailed router violations | none | 0 | sign-off `routing`, run R24 |
+| global route overflow | none | none | run R23, whose routing R24 keeps |
+| antennas | clean | 0 nets | sign-off `antenna`, run R24 |
+| power, PAL workload at tt | estimate | 142 mW | sign-off `power`, run R24 |
 
-## State after run R23
+## Release 1.2
 
-Run R23 builds the register port as it now stands. A target's reset no longer lets an access complete during that reset: the return and request toggles pass a third flop beside the reset's synchronizer, an access completes only while its target is seen running, and the targets sample bundles that no reset changes (plan, "Resets"). The bench now fails an acknowledge that comes during the target's reset before the target could have taken the request, and sweeps target resets across status reads whose field has changed since the last snapshot. `make sync-skew` runs the reset tests with a synchronizer model whose first stage may resolve one edge late. The ECO stage now buffers a cell input that the route stage left over the antenna rule, and routes a step's leftover violation again in a session of its own.
-
-`signoff run signoff/bonham_llr.toml` on R23 gives **SIGNOFF FAIL** in the clone, and SIGNOFF OPEN from the project folder (29 checks pass, the lock included), where `signoff/pending` lists the miss. The release bars allow no open item, so R23 is not a release. The one failed check is `electrical`: four pins of the scan_clk tree are over the 0.5 ns slew limit at ss (0.509 to 0.635 ns), because the tree builder left single wires of 1.3 to 1.7 mm behind clkbuf_16 drivers. Every other check passes. The design's own clock report misses insertion at ss as before.
+Release 1.2 is run R24 (tag v1.2). `signoff run signoff/bonham_llr.toml --release` on its results gives **SIGNOFF PASS**, the lock included, and the design's own scripts pass but for the clock report's insertion limit below. The register port completes no adc or pix access during the target's reset: the return and request toggles pass a third flop beside the reset's synchronizer, an access completes only while its target is seen running, and the targets sample bundles that no reset changes (plan, "Resets"). On the routed layout the ECO stage takes out the tree builder's root buffer beside every trunk tap, and puts repeaters on clock wires whose slew at ss comes near the limit (`flow/eco_clock.tcl`). No ECO script or patch is kept outside the build.
 
 Open, in `signoff/pending` with figure and cause:
 
-- Slew on the scan_clk tree at ss, as above. Repeaters on the long wires are the fix and have not been run.
-- Clock insertion at ss: clk_adc 4.68 ns and clk_pix 5.19 ns against 3.5 ns in func and capture. Four attempts missed it: the distributions of R12, R15 and R16 with trials T1 to T14, and the NAND controller with inverter hops of up to 1.25 mm (trials T15 to T19, runs R20 and R21). R21 met the limit on its routed wires (3.28 and 3.36 ns) but not the skew limit in clk_pix (0.74 ns). The fast corner meets the limit.
-- Size: 52,044 placed cells against the first plan's 35,000; the plan's corrected figure is 52,000.
+- Clock insertion at ss: clk_adc 4.47 ns and clk_pix 4.97 ns against 3.5 ns in func and capture, with skew within 0.6 ns. Four attempts missed it: the distributions of R12, R15 and R16 with trials T1 to T14, and the NAND controller with inverter hops of up to 1.25 mm (trials T15 to T19, runs R20 and R21). R21 met the limit on its routed wires (3.28 and 3.36 ns) but not the skew limit in clk_pix (0.74 ns). The fast corner meets the limit.
 - `make sync-skew`: its resets run fails at seed 3 in the capture test, where a trigger that falls and rises again one clk_pix period later gives two capture pairs when the synchronizer resolves the second rise one edge late. The register_port and reset_sweep runs pass at every seed tried.
 
-The SRAM timing and the power figure rest on the macros' typical-only Liberty and are estimates. The shift port skew is 1.184 ns against 1.2 ns at ss.
+The block places 51,827 cells against the first plan's 35,000, within the plan's corrected 52,000. The SRAM timing and the power figure rest on the macros' typical-only Liberty and are estimates.
 
 ## Release 1.1
 
-Release 1.1 is run R22 (R18's layout, flow of commit fa895f9, tag v1.1), the last layout that gives **SIGNOFF PASS**, the lock included. Its register port acknowledges an adc or pix access during the target's reset when that reset falls after a 1-to-0 request toggle has left clk_cfg and before the target takes it, and a status read then returns the previous snapshot. Its own clock report misses insertion at ss (clk_adc 4.14 to 4.63 ns, clk_pix 4.52 to 5.00 ns). Its figures are in `runs/r22_signoff.rst`.
+Release 1.1 is run R22 (R18's layout, flow of commit fa895f9, tag v1.1), which gives **SIGNOFF PASS**, the lock included. Its register port acknowledges an adc or pix access during the target's reset when that reset falls after a 1-to-0 request toggle has left clk_cfg and before the target takes it, and a status read then returns the previous snapshot. Its own clock report misses insertion at ss (clk_adc 4.14 to 4.63 ns, clk_pix 4.52 to 5.00 ns). Its figures are in `runs/r22_signoff.rst`.
 
 ## Release 1.0
 
